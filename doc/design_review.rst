@@ -1,0 +1,81 @@
+Jungfrau-CE design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it. Each row gives the failing
+case, its severity, the fix now in the specification or the reason for none, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+==== ========= ============================================== ============================================ ==============================
+id   severity  failing case                                   fix                                          covered by
+==== ========= ============================================== ============================================ ==============================
+R1   serious   One transmitter on all eight subchannels. If   A lane runs the correlation of all its       ``one_tx_eight_sub``,
+               the angle unit waits for the whole             subchannels of one transmitter into one set  bit-exact, and its cycle count
+               transmitter, no lane is free and the block     of accumulators. The angle unit fires when
+               deadlocks. If it fires per group, subchannels  the group's last lane reports and keeps the
+               4 to 7 get offsets without a coarse sum.       increments by transmitter. Estimation units
+                                                              go to any free lane.
+R2   serious   A slot with no transmitter sends no            Descriptors carry the slot number and a      ``empty_and_late``
+               descriptor, so its half is never returned and  last-of-slot flag. An empty slot is closed
+               the FFT port stalls two slots later. A late    by an end-of-slot descriptor. A descriptor
+               descriptor could run on newer data.            for a slot not held is dropped as late.
+R3   serious   ``est_tready`` captured in a flip-flop loses   ``est_tready`` drives the output register's  ``backpressure``, output port
+               or repeats a beat when the equalizer drops     load enable directly. The skid buffer sits   timing at SS
+               ready.                                         behind the output register.
+R4   serious   Lanes planned at 7,000 cells cannot hold their Multipliers shared between passes, eight a   first synthesis cell count in
+               multipliers. Four lanes would far exceed       lane, descrambling as sign change and swap,  runs/, ``LANES`` decision
+               50,000 placed cells.                           lane planned at 10,500 cells, ``LANES`` set
+                                                              from the first synthesis.
+R5   serious   CORDIC at four iterations a cycle needs about  Three iterations a cycle, six stages, an     offset-loop assertion in the
+               1,100 ps against 840 ps available.             offset loop of 18 cycles.                    angle unit (every bench run),
+                                                                                                           placed timing at SS
+R6   moderate  A transmitter on subchannels 2 to 4 would sum  PSCCH words are read only in the first       ``pscch_not_first``
+               PSSCH data in PSCCH places as pilots, and mix  subchannel. Timing uses pilots two
+               two spacings in the timing sum.                subcarriers apart within a word.
+R7   moderate  A pool allowing the two- and four-symbol       The pool register names up to four stored    ``rejected``
+               patterns needs five stored symbols, more than  symbols. Other patterns are rejected with a
+               the 72-word area.                              status bit.
+R8   moderate  A reset alone in mid-traffic clears the logic  Ready outputs fall one cycle before the      ``core_reset``, ``apb_reset``
+               while ready is still high, so a transfer is    logic enters reset and rise only after it
+               counted and lost.                              leaves.
+R9   moderate  A configuration written at symbol 3 splits a   The configuration reaches a core shadow and  ``apb_config``
+               slot between two layouts.                      takes effect at a slot mark. Each half keeps
+                                                              its own.
+R10  moderate  A 30 ps macro clock lead at SS shrinks to      The lead is at least 30 ps at FF.            hold report at FF on the macro
+               17 ps at FF, and the SRAM's 50 ps hold fails                                                pins after the clock tree
+               on up to 2,128 inputs.                                                                      (pending: the tree is not
+                                                                                                           built yet)
+R11  moderate  Throughput quoted without the 18% allowance    Estimation in units of 864 cycles. Three     ``workload``, its
+               leaves 2.4% margin for three lanes.            lanes accepted only below 14,000 measured.   ``FIGURE estimate_cycles``
+R12  moderate  B3 at x = 217 ends outside a 250 um core.      Macro positions come from the LEF width and  the flow's floorplan check and
+                                                              the core size.                               ``scripts/check_floorplan``
+==== ========= ============================================== ============================================ ==============================
+
+Second review
+-------------
+
+==== ========= ============================================== ============================================ ==============================
+id   severity  failing case                                   fix                                          covered by
+==== ========= ============================================== ============================================ ==============================
+S1   serious   NR's PSSCH DMRS in symbol 1 coincides with     In a transmitter's first subchannel only the ``workload`` (pool symbols 1,
+               PSCCH. In the first subchannel the stored      pattern symbols above the PSCCH length are   4, 7, 10 with PSCCH length 3),
+               symbol-1 words hold PSCCH, and were used as    used. A pattern needs two such symbols. The  ``pscch_not_first``
+               PSSCH pilots. The model agreed, so no test     model follows the same rule.
+               saw it.
+S2   serious   A work unit of one antenna cannot fill an      A unit is one subchannel, both antennas and  every bench run checks each
+               output beat, which carries both antennas.      three PSSCH symbols, still 864 estimates.    beat's four estimates
+S3   serious   A rejected descriptor carrying the             Rejection cancels only the estimation. The   ``rejected``
+               last-of-slot flag would leave its slot open    last-of-slot flag still closes the slot.
+               and stall the FFT port two slots later.
+S4   serious   A core reset in mid-slot clears the queue,     ``fft_tuser[8]`` marks a slot's first beat.  ``core_reset``
+               and the half of the interrupted slot would     After a core reset the extractor discards
+               wait for descriptors that were already sent.   beats until that mark, both halves are
+               Beat counting would also restart mid-symbol.   free, and descriptors of the interrupted
+                                                              slot are late.
+S5   serious   A core reset alone returns the core shadow to  After a core reset the APB side sends the    ``core_reset``, ``both_resets``
+               its reset value while the APB register keeps   whole configuration again, and
+               the written one.                               ``fft_tready`` and ``desc_ready`` stay low
+                                                              until the shadow holds it.
+==== ========= ============================================== ============================================ ==============================
