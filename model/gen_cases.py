@@ -1,0 +1,750 @@
+# Jungfrau-CE test case generator
+
+import argparse
+import cmath
+import math
+import random
+import sys
+import time
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import jungfrau_ce_model as model
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+POOL_SUBCARRIERS = model.SUBCHANNELS * model.SUBCARRIERS
+SLOT_BEATS = model.SLOT_SYMBOLS * model.SYMBOL_BEATS
+FFT_SIZE = 2048
+NOISE_FLOOR = 20.0
+
+OP_WRITE = 0
+OP_READ = 1
+OP_WAIT_IRQ = 2
+
+# Timing allowances of the expected STATUS, in clk cycles
+STEP_CYCLES = 100
+STATUS_LATENCY = 300
+RETURN_FIXED_CYCLES = 1000
+RETURN_CYCLES_PER_BEAT = 2
+PENDING_MARGIN_BEATS = 288
+
+
+def symbols_mask(*symbols):
+    return sum(1 << symbol for symbol in symbols)
+
+
+FULL_PATTERN = symbols_mask(1, 4, 7, 10)
+POOL_ALTERNATE = symbols_mask(2, 5, 8, 11) | 2 << 16
+
+
+@dataclass
+class Transmitter:
+    tid: int
+    first: int
+    count: int
+    pattern: int
+    seed: int
+    timing: int
+    frequency: int
+
+
+@dataclass
+class SlotPlan:
+    number: int
+    transmitters: list
+    idle_before: int = 0
+    symbol_idle: int = 0
+    full_scale: int = 0
+
+
+@dataclass
+class Offer:
+    slot: int
+    beats: int
+    descriptor: model.Descriptor
+
+
+@dataclass
+class ApbStep:
+    slot: int
+    beats: int
+    op: int
+    address: int
+    data: int = None
+    error: bool = False
+    final: bool = False
+
+
+@dataclass
+class Scenario:
+    name: str
+    seed: int
+    slots: list
+    offers: list = field(default_factory=list)
+    steps: list = field(default_factory=list)
+    leading_symbols: tuple = ()
+    reset: bool = False
+    backpressure: bool = False
+    random_idle: float = 0.0
+
+
+@dataclass
+class Event:
+    bit: int
+    earliest: float
+    latest: float
+    after_reset: bool
+
+
+# Scenario helpers
+
+def make_transmitter(randomizer, tid, first, count, pattern, frequency_range=6000):
+    return Transmitter(tid, first, count, pattern, randomizer.randrange(65536), randomizer.randint(-600, 600),
+                       randomizer.randint(-frequency_range, frequency_range))
+
+
+def describe(slot_number, transmitter, last=False):
+    return model.Descriptor(slot=slot_number, last=last, transmitter=transmitter.tid,
+                            first_subchannel=transmitter.first, subchannel_count=transmitter.count,
+                            pattern=transmitter.pattern, seed=transmitter.seed)
+
+
+def offer_all(offers, slot_index, plan, beats):
+    for position, transmitter in enumerate(plan.transmitters):
+        last = position == len(plan.transmitters) - 1
+        offers.append(Offer(slot_index, beats, describe(plan.number, transmitter, last)))
+
+
+def symbol_beats(symbol):
+    return symbol * model.SYMBOL_BEATS
+
+
+# Scenarios
+
+def workload():
+    randomizer = random.Random(101)
+    layouts = ((14, ((0, 3), (3, 2), (5, 3))), (15, ((0, 1), (1, 4), (5, 3))), (0, ((0, 2), (2, 2), (4, 4))))
+    slots = []
+    offers = []
+    for index, (number, layout) in enumerate(layouts):
+        transmitters = [make_transmitter(randomizer, tid + 1, first, count, FULL_PATTERN)
+                        for tid, (first, count) in enumerate(layout)]
+        slots.append(SlotPlan(number, transmitters, symbol_idle=720, full_scale=4 if index == 1 else 0))
+        offer_all(offers, index, slots[-1], symbol_beats(5))
+    return Scenario("workload", 101, slots, offers)
+
+
+def backpressure():
+    randomizer = random.Random(102)
+    first = [make_transmitter(randomizer, 1, 0, 2, symbols_mask(4, 7, 10)),
+             make_transmitter(randomizer, 2, 2, 3, FULL_PATTERN, 12000),
+             make_transmitter(randomizer, 3, 5, 1, symbols_mask(4, 10))]
+    second = [make_transmitter(randomizer, 4, 1, 2, FULL_PATTERN),
+              make_transmitter(randomizer, 5, 4, 2, symbols_mask(4, 7))]
+    slots = [SlotPlan(3, first, full_scale=3), SlotPlan(4, second)]
+
+    # Repeat transmitter 3 so that its beats are expected twice
+    offers = [Offer(0, symbol_beats(4), describe(3, first[0])),
+              Offer(0, symbol_beats(4), describe(3, first[1])),
+              Offer(0, symbol_beats(6), describe(3, first[2])),
+              Offer(0, symbol_beats(6), describe(3, first[2], last=True))]
+    offer_all(offers, 1, slots[1], symbol_beats(3))
+    return Scenario("backpressure", 102, slots, offers, leading_symbols=(2, 12, 13), backpressure=True,
+                    random_idle=0.05)
+
+
+def one_tx_eight_sub():
+    randomizer = random.Random(103)
+    plan = SlotPlan(9, [make_transmitter(randomizer, 7, 0, 8, FULL_PATTERN, 12000)])
+    offers = []
+    offer_all(offers, 0, plan, symbol_beats(4))
+    return Scenario("one_tx_eight_sub", 103, [plan], offers)
+
+
+def pscch_not_first():
+    randomizer = random.Random(104)
+    first = [make_transmitter(randomizer, 1, 2, 3, FULL_PATTERN),
+             make_transmitter(randomizer, 2, 0, 2, symbols_mask(4, 7, 10)),
+             make_transmitter(randomizer, 3, 5, 3, symbols_mask(4, 10), 12000)]
+    second = [make_transmitter(randomizer, 4, 6, 2, symbols_mask(7, 10))]
+    slots = [SlotPlan(5, first, full_scale=3), SlotPlan(6, second)]
+    offers = []
+    offer_all(offers, 0, slots[0], symbol_beats(5))
+    offer_all(offers, 1, slots[1], symbol_beats(5))
+    return Scenario("pscch_not_first", 104, slots, offers)
+
+
+def empty_and_late():
+    randomizer = random.Random(105)
+    first = [make_transmitter(randomizer, 1, 0, 2, FULL_PATTERN),
+             make_transmitter(randomizer, 2, 2, 3, symbols_mask(4, 7, 10))]
+    third = [make_transmitter(randomizer, 3, 4, 4, FULL_PATTERN)]
+    slots = [SlotPlan(11, first), SlotPlan(12, []), SlotPlan(13, third, idle_before=6000)]
+    offers = []
+    offer_all(offers, 0, slots[0], symbol_beats(5))
+
+    # Offer a late descriptor for the closed slot, then an empty marker with junk in its ignored fields
+    offers.append(Offer(0, symbol_beats(5), describe(11, make_transmitter(randomizer, 4, 5, 2, FULL_PATTERN))))
+    offers.append(Offer(1, symbol_beats(4), model.Descriptor(slot=12, last=False, empty=True, transmitter=9,
+                                                             first_subchannel=6, subchannel_count=4,
+                                                             pattern=0x2001, seed=0xBEEF, reserved_low=3,
+                                                             reserved_high=0xA5A5)))
+    offer_all(offers, 2, slots[2], symbol_beats(5))
+
+    # Offer late descriptors for the returned empty slot and for a slot not yet started
+    returned = make_transmitter(randomizer, 5, 0, 1, FULL_PATTERN)
+    future = make_transmitter(randomizer, 6, 1, 1, FULL_PATTERN)
+    offers.append(Offer(2, symbol_beats(12), describe(12, returned, last=True)))
+    offers.append(Offer(2, symbol_beats(12), describe(14, future)))
+    return Scenario("empty_and_late", 105, slots, offers)
+
+
+def rejected():
+    randomizer = random.Random(106)
+    accepted_first = make_transmitter(randomizer, 1, 0, 1, symbols_mask(4, 7, 10))
+    accepted_second = make_transmitter(randomizer, 2, 7, 1, symbols_mask(4, 10))
+    rejects = [make_transmitter(randomizer, 8, 1, 1, symbols_mask(2, 5, 8)),
+               make_transmitter(randomizer, 9, 2, 1, symbols_mask(1, 4, 10)),
+               make_transmitter(randomizer, 10, 6, 3, FULL_PATTERN),
+               make_transmitter(randomizer, 11, 3, 1, symbols_mask(7)),
+               make_transmitter(randomizer, 12, 4, 1, symbols_mask(1, 4))]
+    closing = make_transmitter(randomizer, 13, 5, 2, symbols_mask(1, 7, 10))
+    slots = [SlotPlan(4, [accepted_first, accepted_second]),
+             SlotPlan(5, [make_transmitter(randomizer, 3, 2, 3, FULL_PATTERN),
+                          make_transmitter(randomizer, 4, 5, 1, symbols_mask(4, 7))]),
+             SlotPlan(6, [make_transmitter(randomizer, 5, 6, 2, symbols_mask(7, 10))])]
+    offers = [Offer(0, symbol_beats(5), describe(4, accepted_first)),
+              Offer(0, symbol_beats(5), describe(4, rejects[0])),
+              Offer(0, symbol_beats(5), describe(4, rejects[1])),
+              Offer(0, symbol_beats(5), describe(4, accepted_second)),
+              Offer(0, symbol_beats(5), describe(4, rejects[2])),
+              Offer(0, symbol_beats(5), describe(4, rejects[3])),
+              Offer(0, symbol_beats(5), describe(4, rejects[4])),
+              Offer(0, symbol_beats(5), describe(4, closing, last=True)),
+              Offer(0, symbol_beats(5), describe(4, make_transmitter(randomizer, 14, 1, 2, FULL_PATTERN)))]
+    offer_all(offers, 1, slots[1], symbol_beats(5))
+    offer_all(offers, 2, slots[2], symbol_beats(5))
+    return Scenario("rejected", 106, slots, offers)
+
+
+def reset_traffic(name, seed, first_number):
+    randomizer = random.Random(seed)
+    before = [make_transmitter(randomizer, 1, 0, 2, FULL_PATTERN),
+              make_transmitter(randomizer, 2, 3, 2, symbols_mask(4, 7, 10))]
+    after = [make_transmitter(randomizer, 3, 1, 3, FULL_PATTERN),
+             make_transmitter(randomizer, 5, 5, 1, symbols_mask(4, 10))]
+    slots = [SlotPlan(first_number, before), SlotPlan(first_number + 1, after, idle_before=2000)]
+    offers = []
+    offer_all(offers, 0, slots[0], symbol_beats(5))
+    offers.append(Offer(1, symbol_beats(5), describe(slots[1].number, after[0])))
+    beyond_pool = make_transmitter(randomizer, 4, 6, 3, FULL_PATTERN)
+    offers.append(Offer(1, symbol_beats(5), describe(slots[1].number, beyond_pool)))
+    offers.append(Offer(1, symbol_beats(5), describe(slots[1].number, after[1], last=True)))
+
+    # Offer a late descriptor for the slot before the reset, cut or not
+    offers.append(Offer(1, symbol_beats(12), describe(first_number, make_transmitter(randomizer, 6, 2, 1,
+                                                                                     FULL_PATTERN))))
+    return Scenario(name, seed, slots, offers, reset=True)
+
+
+def apb_config(lanes):
+    randomizer = random.Random(110)
+    first = [make_transmitter(randomizer, 1, 2, 1, FULL_PATTERN)]
+    second = [make_transmitter(randomizer, 2, 1, 2, symbols_mask(2, 5, 8, 11)),
+              make_transmitter(randomizer, 3, 4, 3, symbols_mask(5, 11), 12000)]
+    third = [make_transmitter(randomizer, 5, 0, 2, symbols_mask(5, 8, 11))]
+    slots = [SlotPlan(6, first), SlotPlan(7, second, idle_before=3000), SlotPlan(8, third)]
+    offers = []
+    offer_all(offers, 0, slots[0], symbol_beats(5))
+
+    # Reject a pattern of the old pool in the slot stored under the new one
+    old_pattern = make_transmitter(randomizer, 4, 0, 1, symbols_mask(4, 7, 10))
+    offers.append(Offer(1, symbol_beats(5), describe(7, second[0])))
+    offers.append(Offer(1, symbol_beats(5), describe(7, old_pattern)))
+    offers.append(Offer(1, symbol_beats(5), describe(7, second[1], last=True)))
+    offer_all(offers, 2, slots[2], symbol_beats(5))
+
+    # Read the identity and reset values, then refuse bad accesses
+    steps = [ApbStep(0, 0, OP_READ, model.REGISTER_ID, model.id_register(lanes)),
+             ApbStep(0, 0, OP_READ, model.REGISTER_POOL, model.POOL_RESET),
+             ApbStep(0, 0, OP_READ, model.REGISTER_STATUS, 0),
+             ApbStep(0, 0, OP_READ, model.REGISTER_IRQ_ENABLE, 0),
+             ApbStep(0, 0, OP_WRITE, model.REGISTER_ID, 0x12345678, True),
+             ApbStep(0, 0, OP_READ, model.REGISTER_ID),
+             ApbStep(0, 0, OP_WRITE, model.REGISTER_CFG_STATE, 0x3, True),
+             ApbStep(0, 0, OP_READ, 0x014, 0, True),
+             ApbStep(0, 0, OP_WRITE, 0x800, 0xFFFFFFFF, True),
+             ApbStep(0, 0, OP_READ, 0xFFC, 0, True),
+             ApbStep(0, 0, OP_READ, 0x007)]
+    length_three = 3 << 16
+    refused = (symbols_mask(4) | length_three, symbols_mask(1, 3, 5, 7, 9) | length_three,
+               symbols_mask(0, 4, 7) | length_three, symbols_mask(4, 13) | length_three,
+               FULL_PATTERN | 1 << 16, FULL_PATTERN, FULL_PATTERN | length_three | 1 << 18,
+               FULL_PATTERN | length_three | 1 << 14, FULL_PATTERN | length_three | 1 << 31)
+    for value in refused:
+        steps.append(ApbStep(0, 0, OP_WRITE, model.REGISTER_POOL, value, True))
+    steps += [ApbStep(0, 0, OP_READ, model.REGISTER_POOL),
+              ApbStep(0, 0, OP_WRITE, model.REGISTER_IRQ_ENABLE, model.STATUS_SLOT_DONE),
+              ApbStep(0, 0, OP_READ, model.REGISTER_IRQ_ENABLE),
+              ApbStep(0, 300, OP_READ, model.REGISTER_CFG_STATE)]
+
+    # Change the pool in mid-slot
+    steps += [ApbStep(0, 1000, OP_WRITE, model.REGISTER_POOL, POOL_ALTERNATE),
+              ApbStep(0, 1000, OP_READ, model.REGISTER_POOL)]
+
+    # Clear SLOT_DONE of the first slot through W1C
+    steps += [ApbStep(1, 1, OP_WAIT_IRQ, 0, 0),
+              ApbStep(1, 1, OP_READ, model.REGISTER_STATUS),
+              ApbStep(1, 1, OP_WRITE, model.REGISTER_STATUS, 0x7),
+              ApbStep(1, 1, OP_READ, model.REGISTER_STATUS),
+              ApbStep(1, 1, OP_WRITE, model.REGISTER_STATUS, model.STATUS_SLOT_DONE),
+              ApbStep(1, 1, OP_READ, model.REGISTER_STATUS),
+              ApbStep(1, 600, OP_READ, model.REGISTER_CFG_STATE),
+              ApbStep(1, 600, OP_WRITE, model.REGISTER_IRQ_ENABLE, model.STATUS_DESC_REJECT),
+              ApbStep(2, 300, OP_WAIT_IRQ, 0, 0),
+              ApbStep(2, 300, OP_WRITE, model.REGISTER_IRQ_ENABLE, 0xF),
+              ApbStep(2, 300, OP_READ, model.REGISTER_IRQ_ENABLE)]
+    return Scenario("apb_config", 110, slots, offers, steps)
+
+
+def slot_wait():
+    randomizer = random.Random(111)
+    layouts = ((1, ((1, 0, 4, FULL_PATTERN), (2, 4, 4, symbols_mask(4, 7, 10)))),
+               (2, ((3, 2, 2, symbols_mask(4, 10)),)),
+               (3, ((4, 5, 2, FULL_PATTERN),)))
+    slots = []
+    offers = []
+    for index, (number, layout) in enumerate(layouts):
+        transmitters = [make_transmitter(randomizer, tid, first, count, pattern)
+                        for tid, first, count, pattern in layout]
+        slots.append(SlotPlan(number, transmitters))
+        offer_all(offers, index, slots[-1], symbol_beats(5))
+    return Scenario("slot_wait", 111, slots, offers)
+
+
+def scenarios(lanes):
+    return [workload(), backpressure(), one_tx_eight_sub(), pscch_not_first(), empty_and_late(), rejected(),
+            reset_traffic("core_reset", 107, 7), reset_traffic("apb_reset", 108, 9),
+            reset_traffic("both_resets", 109, 13), apb_config(lanes), slot_wait()]
+
+
+# Channel and FFT grid
+
+def noise(randomizer, sigma):
+    return complex(randomizer.gauss(0.0, sigma), randomizer.gauss(0.0, sigma))
+
+
+def qpsk(randomizer):
+    return complex(randomizer.choice((-1, 1)), randomizer.choice((-1, 1))) / math.sqrt(2)
+
+
+def empty_grid(randomizer):
+    return [[[noise(randomizer, NOISE_FLOOR) for _ in range(POOL_SUBCARRIERS)] for _ in range(model.ANTENNAS)]
+            for _ in range(model.SLOT_SYMBOLS)]
+
+
+def add_transmitter(randomizer, grid, transmitter, config):
+    amplitude = randomizer.uniform(3000, 5500)
+    sigma = amplitude / 20
+    delays = (0.0, randomizer.uniform(1, 4), randomizer.uniform(4, 10))
+    powers = (0.6, 0.3, 0.1)
+    low = model.SUBCARRIERS * transmitter.first
+    high = model.SUBCARRIERS * (transmitter.first + transmitter.count)
+
+    # Draw a smooth response per antenna with the timing slope
+    slope = 2 * math.pi * transmitter.timing / 65536
+    step = 2 * math.pi * transmitter.frequency / 65536
+    response = []
+    for _ in range(model.ANTENNAS):
+        taps = [noise(randomizer, math.sqrt(power / 2)) for power in powers]
+        response.append({subcarrier: amplitude * cmath.exp(1j * slope * subcarrier)
+                         * sum(tap * cmath.exp(-2j * math.pi * subcarrier * delay / FFT_SIZE)
+                               for tap, delay in zip(taps, delays))
+                         for subcarrier in range(low, high)})
+
+    # Fill pilots and data of PSSCH symbols 1 to 12
+    pattern = model.mask_symbols(transmitter.pattern)
+    pilot_values = (1, 1j, -1, -1j)
+    for symbol in model.PSSCH_SYMBOLS:
+        rotation = cmath.exp(1j * step * symbol)
+        for subchannel in range(transmitter.first, transmitter.first + transmitter.count):
+            control = subchannel == transmitter.first and symbol <= config.pscch_length
+            if control:
+                phases = model.pilot_phases(transmitter.seed, True, subchannel, symbol, model.PSCCH_PILOTS)
+            elif symbol in pattern:
+                phases = model.pilot_phases(transmitter.seed, False, subchannel, symbol, model.PILOTS)
+            for local in range(model.SUBCARRIERS):
+                if control and local % 4 == 1:
+                    value = pilot_values[phases[local // 4]]
+                elif not control and symbol in pattern and local % 2 == 0:
+                    value = pilot_values[phases[local // 2]]
+                else:
+                    value = qpsk(randomizer)
+                subcarrier = model.SUBCARRIERS * subchannel + local
+                for antenna in range(model.ANTENNAS):
+                    grid[symbol][antenna][subcarrier] = (response[antenna][subcarrier] * rotation * value
+                                                         + noise(randomizer, sigma))
+
+    # Repeat symbol 1 in the AGC symbol
+    for antenna in range(model.ANTENNAS):
+        for subcarrier in range(low, high):
+            grid[0][antenna][subcarrier] = grid[1][antenna][subcarrier] + noise(randomizer, sigma)
+
+
+def quantize(value):
+    return (model.sat16(round(value.real)), model.sat16(round(value.imag)))
+
+
+def full_scale_samples(randomizer, plan, config, count):
+    samples = []
+    extremes = (32767, -32768)
+    for index in range(count):
+        transmitter = randomizer.choice(plan.transmitters)
+        antenna = randomizer.randrange(model.ANTENNAS)
+        value = (randomizer.choice(extremes), randomizer.choice(extremes))
+
+        # Hit a PSCCH pilot first, then PSSCH pilots
+        if index == 0:
+            symbol = randomizer.randint(1, config.pscch_length)
+            subcarrier = model.SUBCARRIERS * transmitter.first + 4 * randomizer.randrange(model.PSCCH_PILOTS) + 1
+        else:
+            subchannel = randomizer.randrange(transmitter.first, transmitter.first + transmitter.count)
+            symbol = randomizer.choice([symbol for symbol in model.mask_symbols(transmitter.pattern)
+                                 if subchannel != transmitter.first or symbol > config.pscch_length])
+            subcarrier = model.SUBCARRIERS * subchannel + 2 * randomizer.randrange(model.PILOTS)
+        samples.append((symbol, antenna, subcarrier, value))
+    return samples
+
+
+def symbol_elements(grid, symbol, overrides):
+    beats = []
+    for beat in range(model.SYMBOL_BEATS):
+        elements = []
+        for offset in range(4):
+            for antenna in range(model.ANTENNAS):
+                subcarrier = 4 * beat + offset
+                elements.append(overrides.get((symbol, antenna, subcarrier))
+                                or quantize(grid[symbol][antenna][subcarrier]))
+        beats.append(elements)
+    return beats
+
+
+# FFT stream
+
+@dataclass
+class FftBeat:
+    idle: int
+    tuser: int
+    tlast: bool
+    elements: list
+
+    def line(self):
+        value = (self.idle << 266 | self.tuser << 257 | int(self.tlast) << 256
+                 | model.pack_elements(self.elements))
+        return f"{value:071x}"
+
+
+def pool_configs(scenario, first_beats, step_counts):
+    configs = []
+    current = model.POOL_RESET
+    writes = [(count, step.data) for step, count in zip(scenario.steps, step_counts)
+              if step.op == OP_WRITE and step.address == model.REGISTER_POOL and model.pool_value_valid(step.data)]
+    for first in first_beats:
+        for count, value in writes:
+            if abs(count - first) < PENDING_MARGIN_BEATS:
+                raise model.AmbiguousTiming(f"POOL write at beat {count} races the slot mark at {first}")
+            if count < first:
+                current = value
+        configs.append(model.PoolConfig.from_register(current))
+    return configs
+
+
+def build_stream(scenario, randomizer, configs):
+    stream = []
+
+    # Send symbols of an earlier slot without a mark
+    if scenario.leading_symbols:
+        number, *symbols = scenario.leading_symbols
+        grid = empty_grid(randomizer)
+        for symbol in symbols:
+            for beat, elements in enumerate(symbol_elements(grid, symbol, {})):
+                stream.append(FftBeat(0, symbol | number << 4, beat == model.SYMBOL_BEATS - 1, elements))
+
+    # Send every symbol of each planned slot
+    for plan, config in zip(scenario.slots, configs):
+        grid = empty_grid(randomizer)
+        for transmitter in plan.transmitters:
+            add_transmitter(randomizer, grid, transmitter, config)
+        overrides = {}
+        for symbol, antenna, subcarrier, value in full_scale_samples(randomizer, plan, config, plan.full_scale):
+            overrides[(symbol, antenna, subcarrier)] = value
+        for symbol in range(model.SLOT_SYMBOLS):
+            for beat, elements in enumerate(symbol_elements(grid, symbol, overrides)):
+                idle = 0
+                if beat == 0:
+                    idle += plan.symbol_idle + (plan.idle_before if symbol == 0 else 0)
+                if scenario.random_idle and randomizer.random() < scenario.random_idle:
+                    idle += randomizer.randint(1, 4)
+                mark = 1 << 8 if symbol == 0 and beat == 0 else 0
+                stream.append(FftBeat(idle, symbol | plan.number << 4 | mark, beat == model.SYMBOL_BEATS - 1,
+                                      elements))
+    return stream
+
+
+# Expected STATUS
+
+def status_events(scenario, outcomes, windows, verdicts, returns, cycles_at):
+    events = []
+    reset_count = windows[-1].first_beat if scenario.reset else -1
+    for outcome in outcomes:
+        if outcome.kind not in ("rejected", "late"):
+            continue
+        bit = model.STATUS_DESC_REJECT if outcome.kind == "rejected" else model.STATUS_DESC_LATE
+        started = [index for index, window in enumerate(windows) if window.first_beat < outcome.taken_count]
+        earlier = returns[started[-1] - 1][1] if started and started[-1] > 0 else 0
+        taken = cycles_at(outcome.taken_count)
+        events.append(Event(bit, taken[0], max(taken[1], earlier) + RETURN_FIXED_CYCLES,
+                            outcome.taken_count > reset_count))
+    for index, window in enumerate(windows):
+        after_reset = window.first_beat >= reset_count
+        if verdicts[index]:
+            mark = cycles_at(window.first_beat + 1)
+            events.append(Event(model.STATUS_SLOT_WAIT, mark[0], mark[1], after_reset))
+        if returns[index][0] != math.inf:
+            events.append(Event(model.STATUS_SLOT_DONE, returns[index][0], returns[index][1], after_reset))
+    return events
+
+
+def expected_apb(scenario, lanes, events, step_counts, first_beats, cycles_at):
+    registers = model.Registers(lanes)
+    applied = [False] * len(events)
+    lines = []
+    earliest = latest = 0
+    pending_until = 0
+
+    for step, count in zip(scenario.steps, step_counts):
+        # Place the step in time
+        if step.final:
+            earliest = latest = math.inf
+        else:
+            at = cycles_at(count)
+            earliest = max(earliest, at[0])
+            latest = max(latest, at[1]) + STEP_CYCLES
+
+        # Apply the events that surely reached STATUS
+        for index, event in enumerate(events):
+            if not applied[index] and (step.final or event.latest + STATUS_LATENCY < earliest):
+                registers.status |= event.bit
+                applied[index] = True
+        uncertain = [event for index, event in enumerate(events)
+                     if not applied[index] and event.earliest <= latest + STATUS_LATENCY]
+
+        # Wait for the interrupt
+        if step.op == OP_WAIT_IRQ:
+            if not registers.irq():
+                enabled = [event for index, event in enumerate(events)
+                           if not applied[index] and event.bit & registers.irq_enable]
+                if not enabled:
+                    raise model.AmbiguousTiming(f"{scenario.name}: apb_irq can never rise at beat {count}")
+                earliest = max(earliest, min(event.earliest for event in enabled))
+                latest = max(latest, min(event.latest for event in enabled) + STATUS_LATENCY)
+            lines.append((count, step.op, 0, 0, False))
+            continue
+
+        # Refuse a STATUS access that races an event
+        address = step.address & 0xFFC
+        if address == model.REGISTER_STATUS:
+            changing = [event for event in uncertain
+                        if (step.op == OP_READ and event.bit & ~registers.status)
+                        or (step.op == OP_WRITE and event.bit & step.data)]
+            if changing:
+                raise model.AmbiguousTiming(f"{scenario.name}: STATUS access at beat {count} races an event")
+        if address == model.REGISTER_CFG_STATE and step.op == OP_READ:
+            if count < pending_until:
+                raise model.AmbiguousTiming(f"{scenario.name}: CFG_STATE read at beat {count} while pending")
+            registers.update_pending = False
+
+        # Perform the access on the register model
+        if step.op == OP_WRITE:
+            error = registers.write(step.address, step.data)
+            if address == model.REGISTER_POOL and not error:
+                pending_until = min(first for first in first_beats + [math.inf] if first > count)
+                pending_until += PENDING_MARGIN_BEATS
+            data = step.data
+        else:
+            data, error = registers.read(step.address)
+        if step.op == OP_READ and step.data is not None and step.data != data:
+            raise ValueError(f"{scenario.name}: scripted read of {step.address:#x} expects {step.data:#x}, "
+                             f"model gives {data:#x}")
+        if error != step.error:
+            raise ValueError(f"{scenario.name}: access to {step.address:#x} error {error}, scripted {step.error}")
+        lines.append((count, step.op, step.address, data, error))
+    return lines, registers.status
+
+
+# Case generation
+
+def generate(scenario, lanes, output, command):
+    started = time.time()
+    randomizer = random.Random(scenario.seed)
+    print(f"{scenario.name}: building {len(scenario.slots)} slots")
+
+    # Lay out the stream and resolve beat counts
+    leading = model.SYMBOL_BEATS * max(0, len(scenario.leading_symbols) - 1)
+    first_beats = [leading + SLOT_BEATS * index for index in range(len(scenario.slots))]
+    total_beats = leading + SLOT_BEATS * len(scenario.slots)
+    scenario.steps.append(ApbStep(None, 0, OP_READ, model.REGISTER_STATUS, final=True))
+    step_counts = [total_beats if step.final else first_beats[step.slot] + step.beats for step in scenario.steps]
+    offer_counts = [first_beats[offer.slot] + offer.beats for offer in scenario.offers]
+    configs = pool_configs(scenario, first_beats, step_counts)
+    stream = build_stream(scenario, randomizer, configs)
+    assert len(stream) == total_beats
+
+    # Run the extractor with each POOL write applied when the core takes it
+    extractor = model.Extractor(model.PoolConfig.from_register(model.POOL_RESET))
+    for position, beat in enumerate(stream):
+        for step, count in zip(scenario.steps, step_counts):
+            if (count == position and step.op == OP_WRITE and step.address == model.REGISTER_POOL
+                    and model.pool_value_valid(step.data)):
+                extractor.config = model.PoolConfig.from_register(step.data)
+        extractor.beat(beat.tuser, beat.tlast, beat.elements)
+    windows = [model.SlotWindow(slot.number, slot.first_beat, slot.handoff_count, slot.config)
+               for slot in extractor.slots]
+    assert [window.first_beat for window in windows] == first_beats
+    assert [window.config for window in windows] == configs
+
+    # Take the descriptors
+    outcomes = model.take_descriptors(windows, [(count, offer.descriptor)
+                                                for count, offer in zip(offer_counts, scenario.offers)])
+    for outcome in outcomes:
+        descriptor = outcome.descriptor
+        print(f"{scenario.name}:   slot {descriptor.slot:2d} tid {descriptor.transmitter:2d} "
+              f"{outcome.kind} {outcome.reason}".rstrip())
+
+    # Estimate every accepted transmitter
+    drawn_offsets = {(index, transmitter.seed): (transmitter.timing, transmitter.frequency)
+                     for index, plan in enumerate(scenario.slots) for transmitter in plan.transmitters}
+    expected = [[] for _ in windows]
+    increments = {}
+    cache = {}
+    for outcome in outcomes:
+        if outcome.kind != "accepted":
+            continue
+        stored = extractor.slots[outcome.window]
+        key = (outcome.window, outcome.descriptor.word())
+        if key not in cache:
+            estimate = model.estimate_transmitter(stored.half, stored.config, outcome.descriptor)
+            cache[key] = model.output_beats(stored.number, outcome.descriptor, estimate)
+            increments[key] = (estimate.timing_increment, estimate.frequency_increment,
+                               estimate.timing_angle, estimate.fine_angle, estimate.coarse_angle)
+        expected[outcome.window].extend(cache[key])
+        tau, omega, timing, fine, coarse = increments[key]
+        drawn = drawn_offsets.get((outcome.window, outcome.descriptor.seed), ("-", "-"))
+        print(f"{scenario.name}:   slot {stored.number:2d} tid {outcome.descriptor.transmitter:2d} "
+              f"tau {tau:6d} (drawn {drawn[0]}) omega {model.signed16(omega):6d} (drawn {drawn[1]}), "
+              f"angles T {timing} F {fine} C {coarse}")
+
+    # Decide the slot waits from the cycle bounds
+    prefix = [0]
+    for beat in stream:
+        prefix.append(prefix[-1] + beat.idle + 1)
+    close_counts = [None] * len(windows)
+    for outcome in outcomes:
+        if outcome.closes and close_counts[outcome.window] is None:
+            close_counts[outcome.window] = outcome.taken_count
+    beats_per_slot = [len(beats) for beats in expected]
+    cycles_per_beat = math.inf if scenario.backpressure else RETURN_CYCLES_PER_BEAT
+    verdicts, returns, cycles_at = model.slot_wait_verdicts(
+        first_beats, [window.handoff_count for window in windows], close_counts, beats_per_slot,
+        lambda count: prefix[count], cycles_per_beat, RETURN_FIXED_CYCLES)
+
+    # Predict STATUS and the scripted register reads
+    events = status_events(scenario, outcomes, windows, verdicts, returns, cycles_at)
+    if scenario.reset:
+        before = 0
+        after = 0
+        for event in events:
+            if event.after_reset:
+                after |= event.bit
+            else:
+                before |= event.bit
+        if before & ~after:
+            raise model.AmbiguousTiming(f"{scenario.name}: STATUS bits {before & ~after:#x} depend on the reset")
+        events = [event for event in events if event.after_reset]
+    apb_lines, status = expected_apb(scenario, lanes, events, step_counts, first_beats, cycles_at)
+
+    # Write the files
+    folder = output / scenario.name
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*.mem"):
+        stale.unlink()
+    files = {}
+    files["fft.mem"] = [beat.line() for beat in stream]
+    files["desc.mem"] = [f"{count << 64 | offer.descriptor.word():024x}"
+                         for count, offer in zip(offer_counts, scenario.offers)]
+    files["expect.mem"] = [expect_line(beat) for beats in expected for beat in beats]
+    files["apb.mem"] = [f"{count << 64 | op << 60 | address << 48 | data << 16 | int(error):024x}"
+                        for count, op, address, data, error in apb_lines]
+    files["slots.mem"] = [f"{window.number << 60 | len(beats) << 32 | window.handoff_count - 1:016x}"
+                          for window, beats in zip(windows, expected)]
+    if scenario.reset:
+        files["expect_after.mem"] = [expect_line(beat) for beat in expected[-1]]
+    files["count.mem"] = [f"{len(files[name]):08x}"
+                          for name in ("fft.mem", "desc.mem", "expect.mem", "apb.mem", "slots.mem")]
+    for name, lines in files.items():
+        (folder / name).write_text("".join(line + "\n" for line in lines))
+
+    # Describe the run beside its vectors
+    cycles = prefix[-1]
+    summary = [f"Generated by model/gen_cases.py with: {command}",
+               "Do not edit: change the scenario in model/gen_cases.py and run the generator again.",
+               "",
+               f"run {scenario.name}, seed {scenario.seed}, LANES {lanes}",
+               f"fft beats {len(stream)}, fft cycles without stalls {cycles}, descriptors {len(scenario.offers)}, "
+               f"expected beats {len(files['expect.mem'])}, apb steps {len(apb_lines)}",
+               f"expected STATUS {status:#x}"]
+    for window, beats, waits in zip(windows, expected, verdicts):
+        summary.append(f"slot {window.number}: first beat {window.first_beat}, last DMRS beat "
+                       f"{window.handoff_count - 1}, POOL {window.config.register():#010x}, "
+                       f"expected beats {len(beats)}, mark waits {'yes' if waits else 'no'}")
+    for outcome in outcomes:
+        descriptor = outcome.descriptor
+        summary.append(f"descriptor slot {descriptor.slot} tid {descriptor.transmitter} subchannels "
+                       f"{descriptor.first_subchannel}+{descriptor.subchannel_count} pattern "
+                       f"{list(descriptor.pattern_symbols())} last {int(descriptor.last)} empty "
+                       f"{int(descriptor.empty)}: {outcome.kind} {outcome.reason}".rstrip())
+    if scenario.reset:
+        summary.append("expect_after.mem holds the beats of the last slot, which follows the reset.")
+    (folder / "generated.txt").write_text("\n".join(summary) + "\n")
+    print(f"{scenario.name}: {len(stream)} fft beats, {len(files['expect.mem'])} expected beats, "
+          f"STATUS {status:#x}, {time.time() - started:.1f} s")
+    return len(stream), len(files["expect.mem"])
+
+
+def expect_line(beat):
+    value = beat.tid << 179 | beat.tuser << 129 | int(beat.tlast) << 128 | beat.tdata
+    return f"{value:046x}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors of Jungfrau-CE")
+    parser.add_argument("--lanes", type=int, default=4, help="LANES of the design, as read back in ID")
+    parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--only", nargs="*", help="run names to generate")
+    arguments = parser.parse_args()
+    command = "python3 model/gen_cases.py" + (f" --lanes {arguments.lanes}" if arguments.lanes != 4 else "")
+
+    started = time.time()
+    totals = [0, 0]
+    for scenario in scenarios(arguments.lanes):
+        if arguments.only and scenario.name not in arguments.only:
+            continue
+        beats, estimates = generate(scenario, arguments.lanes, arguments.output, command)
+        totals[0] += beats
+        totals[1] += estimates
+    print(f"all runs: {totals[0]} fft beats, {totals[1]} expected beats, {time.time() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
