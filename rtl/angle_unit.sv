@@ -1,0 +1,433 @@
+// Angle unit
+
+module angle_unit
+  import jungfrau_ce_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_enable,
+  input  logic                        group_start,
+  input  logic [1:0]                  group_tag,
+  input  logic [2:0]                  group_minus_one,
+  input  logic [3:0]                  group_spacing,
+  input  logic [LANES-1:0]            report_valid,
+  input  logic [LANES-1:0][1:0]       report_tag,
+  input  sums_t [LANES-1:0]           report_sums,
+  output logic [LANES-1:0]            report_ready,
+  input  logic [LANES-1:0]            last_product,
+  output logic [TAGS-1:0]             increment_valid,
+  output increment_t [TAGS-1:0]       increment
+);
+
+  localparam int LOOP_LIMIT = 20;
+
+  typedef struct packed {
+    logic [1:0]                     tag;
+    logic [1:0]                     kind;
+    logic signed [CORDIC_WIDTH-1:0] x;
+    logic signed [CORDIC_WIDTH-1:0] y;
+    logic [15:0]                    z;
+  } rotation_t;
+
+  // Sum table
+  sums_t                  sums [TAGS];
+  logic [TAGS-1:0]        sum_clk;
+  logic [TAGS-1:0]        has_sum;
+  logic [TAGS-1:0][2:0]   remaining;
+  logic [TAGS-1:0][3:0]   spacing;
+  logic                   take;
+  logic [1:0]             take_tag;
+  sums_t                  take_sums;
+  sums_t                  sum_base;
+  sums_t                  sum_total;
+  logic                   final_report;
+
+  // Ready queue
+  logic [TAGS-1:0][1:0]   queue;
+  logic [1:0]             queue_write;
+  logic [1:0]             queue_read;
+  logic [2:0]             queue_count;
+  logic [1:0]             kind;
+  logic                   issue;
+  logic [1:0]             issue_tag;
+  sums_t                  issue_sums;
+  sum_t                   selected;
+
+  // Normalization
+  logic                          select_valid;
+  logic [1:0]                    select_tag;
+  logic [1:0]                    select_kind;
+  logic signed [SUM_WIDTH-1:0]   select_x;
+  logic signed [SUM_WIDTH-1:0]   select_y;
+  logic [3:0]                    select_shift;
+  logic [3:0]                    shift;
+  logic signed [17:0]            normal_x;
+  logic signed [17:0]            normal_y;
+  rotation_t                     start_rotation;
+  rotation_t                     rotation [CORDIC_STAGES + 1];
+  logic [CORDIC_STAGES:0]        rotation_valid;
+
+  // Unwrap
+  logic signed [19:0]  coarse_scaled;
+  logic signed [15:0]  fine_angle;
+  logic signed [4:0]   turns;
+  logic [15:0]         tau_next;
+  logic [15:0]         tau_hold;
+  logic [31:0]         frequency_product;
+  logic                product_valid;
+  logic [1:0]          product_tag;
+  logic [20:0]         unwrapped;
+  logic signed [21:0]  turn_sum;
+  logic [31:0]         rounded_product;
+  rotation_t           result;
+  logic                result_valid;
+
+  // Pick the first set bit
+  function automatic logic [LANES-1:0] first_set(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] found;
+    logic             seen;
+    found = '0;
+    seen = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      found[i] = bits[i] && !seen;
+      seen = seen || bits[i];
+    end
+    return found;
+  endfunction
+
+  // Find the normalizing shift of one component
+  function automatic logic [3:0] needed_shift(input logic signed [SUM_WIDTH-1:0] value);
+    logic [3:0] amount;
+    amount = '0;
+    for (int b = 17; b < SUM_WIDTH - 1; b++) begin
+      if (value[b] != value[SUM_WIDTH-1]) begin
+        amount = 4'(b - 16);
+      end
+    end
+    return amount;
+  endfunction
+
+  // Rotate through the iterations of one stage
+  function automatic rotation_t rotate(input rotation_t value, input int stage);
+    rotation_t                      next;
+    logic signed [CORDIC_WIDTH-1:0] x_shifted;
+    logic signed [CORDIC_WIDTH-1:0] y_shifted;
+    next = value;
+    for (int i = CORDIC_PER_STAGE * stage; i < CORDIC_PER_STAGE * (stage + 1); i++) begin
+      if (i < CORDIC_ITERATIONS) begin
+        x_shifted = next.x >>> i;
+        y_shifted = next.y >>> i;
+        if (next.y >= 0) begin
+          next.x = next.x + y_shifted;
+          next.y = next.y - x_shifted;
+          next.z = next.z + cordic_step(i);
+        end else begin
+          next.x = next.x - y_shifted;
+          next.y = next.y + x_shifted;
+          next.z = next.z - cordic_step(i);
+        end
+      end
+    end
+    return next;
+  endfunction
+
+  // Take one report a cycle
+  assign report_ready = first_set(report_valid);
+  assign take = |report_valid;
+
+  always_comb begin
+    take_tag = '0;
+    take_sums = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (report_ready[i]) begin
+        take_tag = report_tag[i];
+        take_sums = report_sums[i];
+      end
+    end
+  end
+
+  // Add the report to its transmitter's sums
+  assign sum_base = has_sum[take_tag] ? sums[take_tag] : '0;
+  assign final_report = take && remaining[take_tag] == 3'd1;
+
+  always_comb begin
+    sum_total.timing.i = sum_base.timing.i + take_sums.timing.i;
+    sum_total.timing.q = sum_base.timing.q + take_sums.timing.q;
+    sum_total.fine.i = sum_base.fine.i + take_sums.fine.i;
+    sum_total.fine.q = sum_base.fine.q + take_sums.fine.q;
+    sum_total.coarse.i = sum_base.coarse.i + take_sums.coarse.i;
+    sum_total.coarse.q = sum_base.coarse.q + take_sums.coarse.q;
+  end
+
+  for (genvar t = 0; t < TAGS; t++) begin : g_sums
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (take && take_tag == 2'(t)),
+      .test_enable (test_enable),
+      .gated_clk   (sum_clk[t])
+    );
+
+    sums_t kept;
+
+    always_ff @(posedge sum_clk[t]) begin
+      kept <= sum_total;
+    end
+
+    assign sums[t] = kept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      has_sum <= '0;
+      remaining <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (group_start && group_tag == 2'(t)) begin
+          has_sum[t] <= 1'b0;
+          remaining[t] <= group_minus_one + 3'd1;
+        end else if (take && take_tag == 2'(t)) begin
+          has_sum[t] <= 1'b1;
+          remaining[t] <= remaining[t] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_start) begin
+      spacing[group_tag] <= group_spacing;
+    end
+  end
+
+  // Queue transmitters whose last report arrived
+  assign issue = queue_count != 3'd0;
+  assign issue_tag = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      kind <= '0;
+    end else begin
+      queue_write <= queue_write + 2'(final_report);
+      queue_read <= queue_read + 2'(issue && kind == 2'd2);
+      queue_count <= queue_count + 3'(final_report) - 3'(issue && kind == 2'd2);
+      if (issue) begin
+        kind <= (kind == 2'd2) ? 2'd0 : kind + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_report) begin
+      queue[queue_write] <= take_tag;
+    end
+  end
+
+  // Select coarse, fine and timing sums in turn
+  assign issue_sums = sums[issue_tag];
+
+  always_comb begin
+    case (kind)
+      2'd0: selected = issue_sums.coarse;
+      2'd1: selected = issue_sums.fine;
+      default: selected = issue_sums.timing;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      select_tag <= issue_tag;
+      select_kind <= kind;
+      select_x <= selected.i;
+      select_y <= selected.q;
+      select_shift <= (needed_shift(selected.i) > needed_shift(selected.q)) ? needed_shift(selected.i) : needed_shift(selected.q);
+    end
+  end
+
+  // Normalize to 18 bits and turn into the right half-plane
+  assign shift = select_shift;
+  assign normal_x = 18'(select_x >>> shift);
+  assign normal_y = 18'(select_y >>> shift);
+
+  always_comb begin
+    start_rotation.tag = select_tag;
+    start_rotation.kind = select_kind;
+    if (normal_x < 0) begin
+      start_rotation.x = -CORDIC_WIDTH'(normal_x);
+      start_rotation.y = -CORDIC_WIDTH'(normal_y);
+      start_rotation.z = 16'd32768;
+    end else begin
+      start_rotation.x = CORDIC_WIDTH'(normal_x);
+      start_rotation.y = CORDIC_WIDTH'(normal_y);
+      start_rotation.z = 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotation_valid <= '0;
+    end else begin
+      rotation_valid <= {rotation_valid[CORDIC_STAGES-1:0], select_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rotation[0] <= start_rotation;
+  end
+
+  // Rotate three iterations a stage
+  for (genvar s = 0; s < CORDIC_STAGES; s++) begin : g_cordic
+    rotation_t stage_result;
+
+    assign stage_result = rotate(rotation[s], s);
+
+    always_ff @(posedge clk) begin
+      rotation[s + 1] <= stage_result;
+    end
+  end
+
+  assign result = rotation[CORDIC_STAGES];
+  assign result_valid = rotation_valid[CORDIC_STAGES];
+
+  // Scale the coarse angle by the spacing
+  always_ff @(posedge clk) begin
+    if (result_valid && result.kind == 2'd0) begin
+      coarse_scaled <= 20'(signed'(result.z)) * signed'(20'(spacing[result.tag]));
+    end
+  end
+
+  // Count the turns that unwrap the fine angle
+  // Subtracting the fine angle's sign here lets the next step join turns and angle by concatenation.
+  assign turn_sum = 22'(coarse_scaled) - 22'(signed'(result.z)) + 22'sd32768 - (result.z[15] ? 22'sd65536 : 22'sd0);
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result.kind == 2'd1) begin
+      fine_angle <= result.z;
+      turns <= 5'(turn_sum >>> 16);
+    end
+  end
+
+  // Multiply the unwrapped fine angle by R(spacing)
+  assign unwrapped = {turns, fine_angle[15:0]};
+  assign tau_next = 16'((17'(signed'(result.z)) + 17'sd1) >>> 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= result_valid && result.kind == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result.kind == 2'd2) begin
+      frequency_product <= 32'(signed'(unwrapped) * signed'({15'd0, spacing_reciprocal(spacing[result.tag])}));
+      tau_hold <= tau_next;
+      product_tag <= result.tag;
+    end
+  end
+
+  // Write the increment table
+  assign rounded_product = frequency_product + 32'd32768;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      increment_valid <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (group_start && group_tag == 2'(t)) begin
+          increment_valid[t] <= 1'b0;
+        end else if (product_valid && product_tag == 2'(t)) begin
+          increment_valid[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      increment[product_tag] <= {tau_hold, rounded_product[31:16]};
+    end
+  end
+
+  // Mark the lanes reporting a transmitter
+  function automatic logic [LANES-1:0] tag_match(input int t);
+    logic [LANES-1:0] match;
+    for (int i = 0; i < LANES; i++) begin
+      match[i] = report_tag[i] == 2'(t);
+    end
+    return match;
+  endfunction
+
+  // Check the offset loop of every transmitter that met no other
+  logic [TAGS-1:0][4:0] loop_cycles;
+  logic [TAGS-1:0]      loop_shared;
+  logic [TAGS-1:0]      present;
+  logic [CORDIC_STAGES:0][1:0] rotation_tags;
+
+  for (genvar s = 0; s <= CORDIC_STAGES; s++) begin : g_rotation_tags
+    rotation_t stage_value;
+
+    assign stage_value = rotation[s];
+    assign rotation_tags[s] = stage_value.tag;
+  end
+
+  always_comb begin
+    present = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (report_valid[i]) begin
+        present[report_tag[i]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < TAGS; e++) begin
+      if (3'(e) < queue_count) begin
+        present[queue[queue_read + 2'(e)]] = 1'b1;
+      end
+    end
+    if (select_valid) begin
+      present[select_tag] = 1'b1;
+    end
+    for (int s = 0; s <= CORDIC_STAGES; s++) begin
+      if (rotation_valid[s]) begin
+        present[rotation_tags[s]] = 1'b1;
+      end
+    end
+    if (product_valid) begin
+      present[product_tag] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_cycles <= '0;
+      loop_shared <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (|(last_product & tag_match(t))) begin
+          loop_cycles[t] <= 5'd1;
+          loop_shared[t] <= |(present & ~(TAGS'(1) << t));
+        end else begin
+          loop_cycles[t] <= (loop_cycles[t] == 5'd31) ? loop_cycles[t] : loop_cycles[t] + 5'd1;
+          loop_shared[t] <= loop_shared[t] || |(present & ~(TAGS'(1) << t));
+        end
+        if (product_valid && product_tag == 2'(t)) begin
+          assert (loop_shared[t] || loop_cycles[t] < 5'(LOOP_LIMIT))
+          else $error("angle_unit: offset loop of tag %0d took %0d cycles", t, loop_cycles[t] + 5'd1);
+        end
+      end
+    end
+  end
+
+endmodule
