@@ -19,17 +19,12 @@ module bank_crossbar #(
   output logic [LANES-1:0][255:0] rsp_data
 );
 
-  logic [7:0][LANES-1:0] request;
   logic [7:0][LANES-1:0] grant;
-  logic [7:0][LANES-1:0] after_last;
-  logic [7:0][LANES-1:0] after_last_next;
   logic [LANES-1:0]      issue_valid;
   logic [LANES-1:0][2:0] issue_bank;
   logic [LANES-1:0]      access_valid;
   logic [LANES-1:0][2:0] access_bank;
   logic [LANES-1:0]      select_valid;
-  logic [LANES-1:0][7:0] select_bank;
-  logic [LANES-1:0]      output_clk;
 
   // Pick the first set bit
   function automatic logic [LANES-1:0] first_set(input logic [LANES-1:0] bits);
@@ -44,76 +39,66 @@ module bank_crossbar #(
     return found;
   endfunction
 
-  // Sort requests by bank
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
+  // Arbitrate each bank
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic [LANES-1:0] request;
+    logic [LANES-1:0] preferred;
+    logic [LANES-1:0] chosen;
+    logic [LANES-1:0] after_last;
+    logic [LANES-1:0] after_last_next;
+    logic [7:0]       address;
+
+    // Sort requests by bank
+    always_comb begin
       for (int i = 0; i < LANES; i++) begin
-        request[b][i] = req_valid[i] & (req_bank[i] == 3'(b));
+        request[i] = req_valid[i] & (req_bank[i] == 3'(b));
       end
     end
-  end
 
-  // Grant one lane per bank round-robin
-  // A write of the extractor to a bank takes that bank for the cycle.
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [LANES-1:0] preferred;
-      preferred = request[b] & after_last[b];
+    // Grant one lane round-robin
+    // A write of the extractor to this bank takes it for the cycle.
+    assign preferred = request & after_last;
+
+    always_comb begin
       if (write_valid & (write_bank == 3'(b))) begin
-        grant[b] = '0;
+        chosen = '0;
       end else if (|preferred) begin
-        grant[b] = first_set(preferred);
+        chosen = first_set(preferred);
       end else begin
-        grant[b] = first_set(request[b]);
+        chosen = first_set(request);
       end
     end
-  end
 
-  // Move each pointer past its grant
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    assign grant[b] = chosen;
+
+    // Move the pointer past the grant
+    always_comb begin
       logic below;
       below = 1'b0;
       for (int i = 0; i < LANES; i++) begin
-        after_last_next[b][i] = below;
-        below = below | grant[b][i];
+        after_last_next[i] = below;
+        below = below | chosen[i];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
+    always_ff @(posedge clk) begin
       if (rst) begin
-        after_last[b] <= '0;
-      end else if (|grant[b]) begin
-        after_last[b] <= after_last_next[b];
+        after_last <= '0;
+      end else if (|chosen) begin
+        after_last <= after_last_next;
       end
     end
-  end
 
-  // Return grants to lanes
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      logic granted;
-      granted = 1'b0;
-      for (int b = 0; b < 8; b++) begin
-        granted = granted | grant[b][i];
-      end
-      req_grant[i] = granted;
-    end
-  end
-
-  // Send granted reads to the bank ports
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [7:0] address;
+    // Send the granted read to the bank port
+    always_comb begin
       address = '0;
       for (int i = 0; i < LANES; i++) begin
-        address = address | (req_addr[i] & {8{grant[b][i]}});
+        address = address | (req_addr[i] & {8{chosen[i]}});
       end
-      read_valid[b] = |grant[b];
-      read_addr[b] = address;
     end
+
+    assign read_valid[b] = |chosen;
+    assign read_addr[b] = address;
   end
 
   // Carry each lane's bank with its read
@@ -130,34 +115,45 @@ module bank_crossbar #(
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      issue_bank[i] <= req_bank[i];
-      access_bank[i] <= issue_bank[i];
-      select_bank[i] <= 8'(1) << access_bank[i];
-    end
+    issue_bank <= req_bank;
+    access_bank <= issue_bank;
   end
 
-  // Select and register each lane's word
+  // Return grants and words to each lane
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [7:0]   granted;
+    logic [7:0]   lane_select;
     logic [255:0] selected;
+    logic [255:0] word;
+    logic         output_clk;
 
+    for (genvar b = 0; b < 8; b++) begin : g_grant
+      assign granted[b] = grant[b][i];
+    end
+
+    assign req_grant[i] = |granted;
+
+    always_ff @(posedge clk) begin
+      lane_select <= 8'(1) << access_bank[i];
+    end
+
+    // Select the granted bank's word
     always_comb begin
       selected = '0;
       for (int b = 0; b < 8; b++) begin
-        selected = selected | (read_data[b] & {256{select_bank[i][b]}});
+        selected = selected | (read_data[b] & {256{lane_select[b]}});
       end
     end
 
+    // Register the word at the center
     clock_gate u_output_gate (
       .clk         (clk),
       .enable      (select_valid[i]),
       .test_enable (test_enable),
-      .gated_clk   (output_clk[i])
+      .gated_clk   (output_clk)
     );
 
-    logic [255:0] word;
-
-    always_ff @(posedge output_clk[i]) begin
+    always_ff @(posedge output_clk) begin
       word <= selected;
     end
 

@@ -261,7 +261,7 @@ module dmrs_extractor (
   end
 
   // Track each half
-  // A closed half is handed on one cycle later, after its last deferred write.
+  // A closed half is handed on one cycle later, with its last PSCCH write.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (rst) begin
@@ -313,14 +313,14 @@ module dmrs_extractor (
 
   // Collect PSCCH pilots
   for (genvar i = 0; i < 3; i++) begin : g_collect
+    logic [63:0] pilot;
+
     clock_gate u_collect_gate (
       .clk         (clk),
       .enable      (pscch_take[i]),
       .test_enable (test_enable),
       .gated_clk   (collect_clk[i])
     );
-
-    logic [63:0] pilot;
 
     always_ff @(posedge collect_clk[i]) begin
       pilot <= head_data[127:64];
@@ -377,15 +377,17 @@ module dmrs_extractor (
     .gated_clk   (word_clk)
   );
 
+  // Select by the pending flag, which is a flop, because a PSSCH word never
+  // meets a pending PSCCH word and the select drives 267 register inputs.
   always_ff @(posedge word_clk) begin
-    if (pssch_word) begin
-      write_bank <= subchannel[2:0];
-      write_addr <= pssch_addr;
-      write_data <= {head_data[191:128], head_data[63:0], pssch_hold};
-    end else begin
+    if (pscch_pending) begin
       write_bank <= pending_bank;
       write_addr <= pending_addr;
       write_data <= {pscch_tail, pscch_collect[2], pscch_collect[1], pscch_collect[0]};
+    end else begin
+      write_bank <= subchannel[2:0];
+      write_addr <= pssch_addr;
+      write_data <= {head_data[191:128], head_data[63:0], pssch_hold};
     end
   end
 

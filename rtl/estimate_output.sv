@@ -28,6 +28,7 @@ module estimate_output #(
   logic                        load;
   logic [WIDTH-1:0]            selected;
   logic [1:0][WIDTH-1:0]       skid;
+  logic [WIDTH-1:0]            skid_head;
   logic [1:0]                  skid_clk;
   logic                        write_pointer;
   logic                        read_pointer;
@@ -85,6 +86,7 @@ module estimate_output #(
   // Load the port register on its ready
   // est_tready acts in its own cycle, so a beat that is not taken stays on the port.
   assign load = !est_tvalid | est_tready;
+  assign skid_head = skid[read_pointer];
   assign pop = load & (count != 2'd0);
   assign count_next = count + 2'(push) - 2'(pop);
 
@@ -106,15 +108,15 @@ module estimate_output #(
       est_tlast <= 1'b0;
     end else if (load) begin
       est_tvalid <= pop;
-      est_tlast <= skid[read_pointer][128];
+      est_tlast <= pop & skid_head[128];
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      est_tdata <= skid[read_pointer][127:0];
-      est_tuser <= skid[read_pointer][178:129];
-      est_tid <= skid[read_pointer][182:179];
+      est_tdata <= skid_head[127:0];
+      est_tuser <= skid_head[178:129];
+      est_tid <= skid_head[182:179];
     end
   end
 
