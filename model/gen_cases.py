@@ -729,7 +729,7 @@ def expect_line(beat):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors of Jungfrau-CE")
-    parser.add_argument("--lanes", type=int, default=4, help="LANES of the design, as read back in ID")
+    parser.add_argument("--lanes", type=int, default=3, help="LANES of the design, as read back in ID")
     parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--only", nargs="*", help="run names to generate")
     arguments = parser.parse_args()
