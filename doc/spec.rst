@@ -303,10 +303,12 @@ Offset loop
 
 From a transmitter's last correlation product to its increments being available to every lane takes at most
 20 cycles when the angle unit is idle. An assertion in the angle unit checks this on every transmitter that
-met no other at the angle unit, in every testbench run.
+met no other at the angle unit, in every testbench run. The plan's budget was 18 cycles. The CORDIC needs
+only five stages, because iteration 15 adds ``A(15) = 0`` and is left out, and the angles are computed in
+the order fine, coarse, timing, so that the ``R(Δ)`` multiply of the unwrap overlaps the last CORDIC.
 
 =================================================== ======
-step                                                cycles
+step (plan)                                         cycles
 =================================================== ======
 accumulator drain                                   2
 lane to angle unit, sum of the group's partial sums 2
@@ -316,6 +318,9 @@ unwrap the fine angle, scale to increments          3
 write the increment table                           2
 total                                               18
 =================================================== ======
+
+The built loop takes 14 cycles from the last product to the table write when the transmitter meets no
+other at the angle unit.
 
 Each CORDIC iteration needs the sign of a 20-bit sum before the next can start, about 270 ps at SS, so
 three fit in a cycle and four do not. Transmitters that finish together queue at the angle unit.

@@ -8,20 +8,26 @@ module angle_unit
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        test_enable,
+  // Correlation group from the scheduler
   input  logic                        group_start,
   input  logic [1:0]                  group_tag,
   input  logic [2:0]                  group_minus_one,
   input  logic [3:0]                  group_spacing,
+  // Partial sums from the lanes
   input  logic [LANES-1:0]            report_valid,
   input  logic [LANES-1:0][1:0]       report_tag,
   input  sums_t [LANES-1:0]           report_sums,
   output logic [LANES-1:0]            report_ready,
   input  logic [LANES-1:0]            last_product,
+  // Increment table for the lanes and the scheduler
   output logic [TAGS-1:0]             increment_valid,
   output increment_t [TAGS-1:0]       increment
 );
 
   localparam int LOOP_LIMIT = 20;
+  localparam logic [1:0] FINE = 2'd0;
+  localparam logic [1:0] COARSE = 2'd1;
+  localparam logic [1:0] TIMING = 2'd2;
 
   typedef struct packed {
     logic [1:0]                     tag;
@@ -37,7 +43,9 @@ module angle_unit
   logic [TAGS-1:0]        has_sum;
   logic [TAGS-1:0][2:0]   remaining;
   logic [TAGS-1:0][3:0]   spacing;
+  logic [LANES-1:0]       pick;
   logic                   take;
+  logic [1:0]             pick_tag;
   logic [1:0]             take_tag;
   sums_t                  take_sums;
   sums_t                  sum_base;
@@ -68,21 +76,29 @@ module angle_unit
   rotation_t                     start_rotation;
   rotation_t                     rotation [CORDIC_STAGES + 1];
   logic [CORDIC_STAGES:0]        rotation_valid;
+  logic [CORDIC_STAGES:0][1:0]   rotation_tags;
+  logic [CORDIC_STAGES:0][1:0]   rotation_kinds;
 
   // Unwrap
-  logic signed [19:0]  coarse_scaled;
+  logic [16:0]         reciprocal;
+  logic [15:0]         fine_reciprocal;
   logic signed [15:0]  fine_angle;
-  logic signed [4:0]   turns;
-  logic [15:0]         tau_next;
-  logic [15:0]         tau_hold;
-  logic [31:0]         frequency_product;
-  logic                product_valid;
-  logic [1:0]          product_tag;
-  logic [20:0]         unwrapped;
+  logic signed [24:0]  fine_low;
+  logic signed [25:0]  fine_high;
+  logic [31:0]         fine_product;
+  logic signed [5:0]   turns;
   logic signed [21:0]  turn_sum;
+  logic [15:0]         tau_next;
   logic [31:0]         rounded_product;
+  logic [15:0]         omega_next;
+  logic                table_write;
   rotation_t           result;
   logic                result_valid;
+
+  // Offset loop check
+  logic [TAGS-1:0][4:0] loop_cycles;
+  logic [TAGS-1:0]      loop_shared;
+  logic [TAGS-1:0]      present;
 
   // Pick the first set bit
   function automatic logic [LANES-1:0] first_set(input logic [LANES-1:0] bits);
@@ -133,19 +149,34 @@ module angle_unit
     return next;
   endfunction
 
-  // Take one report a cycle
-  assign report_ready = first_set(report_valid);
-  assign take = |report_valid;
+  // Pick one waiting report a cycle and take it in the next
+  // A lane holds its report until it sees ready, so the sums are added one cycle after the pick.
+  assign pick = first_set(report_valid & ~report_ready);
+  assign take = |report_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_ready <= '0;
+    end else begin
+      report_ready <= pick;
+    end
+  end
 
   always_comb begin
-    take_tag = '0;
+    pick_tag = '0;
     take_sums = '0;
     for (int i = 0; i < LANES; i++) begin
+      if (pick[i]) begin
+        pick_tag = report_tag[i];
+      end
       if (report_ready[i]) begin
-        take_tag = report_tag[i];
         take_sums = report_sums[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    take_tag <= pick_tag;
   end
 
   // Add the report to its transmitter's sums
@@ -213,10 +244,10 @@ module angle_unit
       kind <= '0;
     end else begin
       queue_write <= queue_write + 2'(final_report);
-      queue_read <= queue_read + 2'(issue && kind == 2'd2);
-      queue_count <= queue_count + 3'(final_report) - 3'(issue && kind == 2'd2);
+      queue_read <= queue_read + 2'(issue && kind == TIMING);
+      queue_count <= queue_count + 3'(final_report) - 3'(issue && kind == TIMING);
       if (issue) begin
-        kind <= (kind == 2'd2) ? 2'd0 : kind + 2'd1;
+        kind <= (kind == TIMING) ? FINE : kind + 2'd1;
       end
     end
   end
@@ -227,13 +258,14 @@ module angle_unit
     end
   end
 
-  // Select coarse, fine and timing sums in turn
+  // Select fine, coarse and timing sums in turn
+  // The fine angle comes first, so that its product with R(spacing) is under way when the coarse angle arrives.
   assign issue_sums = sums[issue_tag];
 
   always_comb begin
     case (kind)
-      2'd0: selected = issue_sums.coarse;
-      2'd1: selected = issue_sums.fine;
+      FINE: selected = issue_sums.fine;
+      COARSE: selected = issue_sums.coarse;
       default: selected = issue_sums.timing;
     endcase
   end
@@ -287,7 +319,16 @@ module angle_unit
     rotation[0] <= start_rotation;
   end
 
-  // Rotate three iterations a stage
+  // Expose the tag and kind of each stage
+  for (genvar s = 0; s <= CORDIC_STAGES; s++) begin : g_rotation_fields
+    rotation_t stage_value;
+
+    assign stage_value = rotation[s];
+    assign rotation_tags[s] = stage_value.tag;
+    assign rotation_kinds[s] = stage_value.kind;
+  end
+
+  // Rotate CORDIC_PER_STAGE iterations a stage
   for (genvar s = 0; s < CORDIC_STAGES; s++) begin : g_cordic
     rotation_t stage_result;
 
@@ -301,46 +342,38 @@ module angle_unit
   assign result = rotation[CORDIC_STAGES];
   assign result_valid = rotation_valid[CORDIC_STAGES];
 
-  // Scale the coarse angle by the spacing
+  // Look up R(spacing) while the fine angle is in its last stage
   always_ff @(posedge clk) begin
-    if (result_valid && result.kind == 2'd0) begin
-      coarse_scaled <= 20'(signed'(result.z)) * signed'(20'(spacing[result.tag]));
+    if (rotation_valid[CORDIC_STAGES - 1] && rotation_kinds[CORDIC_STAGES - 1] == FINE) begin
+      reciprocal <= spacing_reciprocal(spacing[rotation_tags[CORDIC_STAGES - 1]]);
+    end
+  end
+
+  // Multiply the fine angle by R(spacing) in two halves
+  always_ff @(posedge clk) begin
+    if (result_valid && result.kind == FINE) begin
+      fine_angle <= result.z;
+      fine_low <= signed'(result.z) * $signed({1'b0, reciprocal[7:0]});
+      fine_high <= signed'(result.z) * $signed({1'b0, reciprocal[16:8]});
+      fine_reciprocal <= reciprocal[15:0];
     end
   end
 
   // Count the turns that unwrap the fine angle
-  // Subtracting the fine angle's sign here lets the next step join turns and angle by concatenation.
-  assign turn_sum = 22'(coarse_scaled) - 22'(signed'(result.z)) + 22'sd32768 - (result.z[15] ? 22'sd65536 : 22'sd0);
+  assign turn_sum = 22'(signed'(result.z)) * signed'(22'(spacing[result.tag])) - 22'(fine_angle) + 22'sd32768;
 
   always_ff @(posedge clk) begin
-    if (result_valid && result.kind == 2'd1) begin
-      fine_angle <= result.z;
-      turns <= 5'(turn_sum >>> 16);
+    if (result_valid && result.kind == COARSE) begin
+      turns <= 6'(turn_sum >>> 16);
+      fine_product <= 32'(fine_low) + (32'(fine_high) << 8);
     end
   end
 
-  // Multiply the unwrapped fine angle by R(spacing)
-  assign unwrapped = {turns, fine_angle[15:0]};
+  // Scale the unwrapped fine angle and write the increment table
   assign tau_next = 16'((17'(signed'(result.z)) + 17'sd1) >>> 1);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= result_valid && result.kind == 2'd2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_valid && result.kind == 2'd2) begin
-      frequency_product <= 32'(signed'(unwrapped) * signed'({15'd0, spacing_reciprocal(spacing[result.tag])}));
-      tau_hold <= tau_next;
-      product_tag <= result.tag;
-    end
-  end
-
-  // Write the increment table
-  assign rounded_product = frequency_product + 32'd32768;
+  assign rounded_product = fine_product + 32'd32768;
+  assign omega_next = rounded_product[31:16] + 16'(signed'(turns) * signed'({1'b0, fine_reciprocal}));
+  assign table_write = result_valid && result.kind == TIMING;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -349,7 +382,7 @@ module angle_unit
       for (int t = 0; t < TAGS; t++) begin
         if (group_start && group_tag == 2'(t)) begin
           increment_valid[t] <= 1'b0;
-        end else if (product_valid && product_tag == 2'(t)) begin
+        end else if (table_write && result.tag == 2'(t)) begin
           increment_valid[t] <= 1'b1;
         end
       end
@@ -357,8 +390,8 @@ module angle_unit
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      increment[product_tag] <= {tau_hold, rounded_product[31:16]};
+    if (table_write) begin
+      increment[result.tag] <= {tau_next, omega_next};
     end
   end
 
@@ -372,18 +405,6 @@ module angle_unit
   endfunction
 
   // Check the offset loop of every transmitter that met no other
-  logic [TAGS-1:0][4:0] loop_cycles;
-  logic [TAGS-1:0]      loop_shared;
-  logic [TAGS-1:0]      present;
-  logic [CORDIC_STAGES:0][1:0] rotation_tags;
-
-  for (genvar s = 0; s <= CORDIC_STAGES; s++) begin : g_rotation_tags
-    rotation_t stage_value;
-
-    assign stage_value = rotation[s];
-    assign rotation_tags[s] = stage_value.tag;
-  end
-
   always_comb begin
     present = '0;
     for (int i = 0; i < LANES; i++) begin
@@ -404,9 +425,6 @@ module angle_unit
         present[rotation_tags[s]] = 1'b1;
       end
     end
-    if (product_valid) begin
-      present[product_tag] = 1'b1;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -422,7 +440,7 @@ module angle_unit
           loop_cycles[t] <= (loop_cycles[t] == 5'd31) ? loop_cycles[t] : loop_cycles[t] + 5'd1;
           loop_shared[t] <= loop_shared[t] || |(present & ~(TAGS'(1) << t));
         end
-        if (product_valid && product_tag == 2'(t)) begin
+        if (table_write && result.tag == 2'(t)) begin
           assert (loop_shared[t] || loop_cycles[t] < 5'(LOOP_LIMIT))
           else $error("angle_unit: offset loop of tag %0d took %0d cycles", t, loop_cycles[t] + 5'd1);
         end

@@ -6,24 +6,29 @@ module estimator_lane
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       test_enable,
+  // Job from the scheduler
   input  logic                       job_start,
   input  job_t                       job,
   input  logic [2:0]                 job_position,
   output logic                       lane_free,
   output logic                       unit_done,
   output logic [1:0]                 unit_done_tag,
+  // Increment table of the angle unit
   input  increment_t [TAGS-1:0]      increment,
+  // Partial sums to the angle unit
   output logic                       report_valid,
   output logic [1:0]                 report_tag,
   output sums_t                      report_sums,
   input  logic                       report_ready,
   output logic                       last_product,
+  // Reads through the crossbar
   output logic                       req_valid,
   output logic [2:0]                 req_bank,
   output logic [7:0]                 req_addr,
   input  logic                       req_grant,
   input  logic                       rsp_valid,
   input  logic [255:0]               rsp_data,
+  // Beats to the output unit
   output logic                       beat_valid,
   output logic [127:0]               beat_data,
   output logic                       beat_last,
@@ -155,7 +160,8 @@ module estimator_lane
   // Product stage
   logic                     product_valid;
   logic                     product_clk;
-  logic signed [31:0]       product [4];
+  logic signed [23:0]       product_low [4];
+  logic signed [23:0]       product_high [4];
   logic                     product_source;
   logic                     product_timing;
   logic                     product_fine;
@@ -164,16 +170,23 @@ module estimator_lane
   logic                     product_symbol_first;
   logic                     second_product_valid;
   logic                     second_product_clk;
-  logic signed [33:0]       second_product [2];
-  logic signed [31:0]       third_product [2];
+  logic signed [24:0]       second_low [2];
+  logic signed [25:0]       second_high [2];
+  logic signed [23:0]       third_low [2];
+  logic signed [23:0]       third_high [2];
 
   // Rounding stage
-  logic signed [32:0]  first_real;
-  logic signed [32:0]  first_imag;
-  logic signed [32:0]  second_real;
-  logic signed [32:0]  second_imag;
+  logic signed [33:0]  first_real;
+  logic signed [33:0]  first_imag;
+  logic signed [33:0]  second_real;
+  logic signed [33:0]  second_imag;
+  logic signed [33:0]  step_real;
+  logic signed [33:0]  step_imag;
+  logic signed [33:0]  first_bias;
   logic                rounded_valid;
   logic                rounded_clk;
+  logic signed [21:0]  rounded_i;
+  logic signed [21:0]  rounded_q;
   sample_t             rounded;
   logic                rounded_source;
   logic                rounded_timing;
@@ -183,6 +196,8 @@ module estimator_lane
   logic                rounded_symbol_first;
   logic                estimate_valid;
   logic                second_rounded_clk;
+  logic signed [21:0]  second_rounded_i;
+  logic signed [21:0]  second_rounded_q;
   sample_t             second_rounded;
 
   // Correlation sums
@@ -194,7 +209,7 @@ module estimator_lane
 
   // Interpolation
   sample_t held_low;
-  sample_t interp_base;
+  sample_t interpolation_base;
   logic    held_clk;
   logic    diff_load;
 
@@ -238,18 +253,14 @@ module estimator_lane
     return total[16:1];
   endfunction
 
-  // Round a derotation or correlation sum
-  function automatic logic signed [15:0] round_sum(input logic signed [32:0] value, input logic correlation);
-    logic signed [33:0] biased;
-    biased = correlation ? 34'(value) + 34'sd16384 : 34'(value) + 34'sd2048;
-    return correlation ? saturate16(36'(biased >>> 15)) : saturate16(36'(biased >>> 12));
+  // Shift a biased sum
+  function automatic logic signed [21:0] round_shift(input logic signed [33:0] biased, input logic correlation);
+    return correlation ? 22'(biased >>> 15) : 22'(biased >>> 12);
   endfunction
 
-  // Add the rounded interpolation step
-  function automatic logic signed [15:0] interpolated(input logic signed [15:0] base, input logic signed [33:0] step_product);
-    logic signed [33:0] rounded_step;
-    rounded_step = (step_product + 34'sd32768) >>> 16;
-    return saturate16(36'(rounded_step) + 36'(base));
+  // Widen a product half to its place in a 34-bit sum
+  function automatic logic [33:0] place(input logic signed [25:0] half, input logic high);
+    return high ? 34'(half) <<< 8 : 34'(half);
   endfunction
 
   assign estimating = job_register.estimation;
@@ -574,7 +585,6 @@ module estimator_lane
     operand_symbol_first <= sample_symbol_first;
   end
 
-
   // Share the second multiplier group between frequency products and interpolation
   assign diff_load = rounded_valid && estimating && rounded_source;
 
@@ -615,7 +625,7 @@ module estimator_lane
     if (!rounded_source) begin
       held_low <= rounded;
     end else begin
-      interp_base <= held_low;
+      interpolation_base <= held_low;
     end
     if (rounded_symbol_first) begin
       weight <= weight_pending;
@@ -632,7 +642,8 @@ module estimator_lane
 
   always_ff @(posedge product_clk) begin
     for (int m = 0; m < 4; m++) begin
-      product[m] <= operand_a[m] * operand_b[m];
+      product_low[m] <= operand_a[m] * $signed({1'b0, operand_b[m][7:0]});
+      product_high[m] <= operand_a[m] * $signed(operand_b[m][15:8]);
     end
     product_source <= operand_source;
     product_timing <= operand_timing;
@@ -651,16 +662,31 @@ module estimator_lane
 
   always_ff @(posedge second_product_clk) begin
     for (int m = 0; m < 2; m++) begin
-      second_product[m] <= second_a[m] * second_b[m];
-      third_product[m] <= third_a[m] * third_b[m];
+      second_low[m] <= second_a[m] * $signed({1'b0, second_b[m][7:0]});
+      second_high[m] <= second_a[m] * $signed(second_b[m][16:8]);
+      third_low[m] <= third_a[m] * $signed({1'b0, third_b[m][7:0]});
+      third_high[m] <= third_a[m] * $signed(third_b[m][15:8]);
     end
   end
 
-  // Round the products
-  assign first_real = 33'(product[0]) + 33'(product[1]);
-  assign first_imag = 33'(product[2]) - 33'(product[3]);
-  assign second_real = 33'(second_product[0]) + 33'(second_product[1]);
-  assign second_imag = 33'(third_product[0]) - 33'(third_product[1]);
+  // Add the product halves with the rounding bias
+  // Each multiplier keeps its two 8-bit halves apart, so that one carry-save tree and one carry-propagate
+  // adder sum the halves, the pair and the bias. A subtracted product enters inverted, with its two
+  // carry-in ones folded into the bias.
+  assign first_bias = estimating ? 34'sd2048 : 34'sd16384;
+
+  assign first_real = add_five(place(26'(product_low[0]), 1'b0), place(26'(product_high[0]), 1'b1),
+                               place(26'(product_low[1]), 1'b0), place(26'(product_high[1]), 1'b1), first_bias);
+  assign first_imag = add_five(place(26'(product_low[2]), 1'b0), place(26'(product_high[2]), 1'b1),
+                               ~place(26'(product_low[3]), 1'b0), ~place(26'(product_high[3]), 1'b1), first_bias + 34'sd2);
+  assign second_real = add_five(place(26'(second_low[0]), 1'b0), place(second_high[0], 1'b1),
+                                place(26'(second_low[1]), 1'b0), place(second_high[1], 1'b1), 34'sd16384);
+  assign second_imag = add_five(place(26'(third_low[0]), 1'b0), place(26'(third_high[0]), 1'b1),
+                                ~place(26'(third_low[1]), 1'b0), ~place(26'(third_high[1]), 1'b1), 34'sd16386);
+  assign step_real = add_five(place(26'(second_low[0]), 1'b0), place(second_high[0], 1'b1),
+                              34'(interpolation_base.i) <<< 16, 34'sd32768, 34'd0);
+  assign step_imag = add_five(place(26'(second_low[1]), 1'b0), place(second_high[1], 1'b1),
+                              34'(interpolation_base.q) <<< 16, 34'sd32768, 34'd0);
 
   clock_gate u_rounded_gate (
     .clk         (clk),
@@ -670,8 +696,8 @@ module estimator_lane
   );
 
   always_ff @(posedge rounded_clk) begin
-    rounded.i <= round_sum(first_real, !estimating);
-    rounded.q <= round_sum(first_imag, !estimating);
+    rounded_i <= round_shift(first_real, !estimating);
+    rounded_q <= round_shift(first_imag, !estimating);
     rounded_source <= product_source;
     rounded_timing <= product_timing;
     rounded_fine <= product_fine;
@@ -689,13 +715,20 @@ module estimator_lane
 
   always_ff @(posedge second_rounded_clk) begin
     if (estimating) begin
-      second_rounded.i <= interpolated(interp_base.i, second_product[0]);
-      second_rounded.q <= interpolated(interp_base.q, second_product[1]);
+      second_rounded_i <= 22'(step_real >>> 16);
+      second_rounded_q <= 22'(step_imag >>> 16);
     end else begin
-      second_rounded.i <= round_sum(second_real, 1'b1);
-      second_rounded.q <= round_sum(second_imag, 1'b1);
+      second_rounded_i <= round_shift(second_real, 1'b1);
+      second_rounded_q <= round_shift(second_imag, 1'b1);
     end
   end
+
+  // Saturate after the register
+  // Saturation waits for the top carry of the rounding adder, so it is left to the next stage.
+  assign rounded.i = saturate16(36'(rounded_i));
+  assign rounded.q = saturate16(36'(rounded_q));
+  assign second_rounded.i = saturate16(36'(second_rounded_i));
+  assign second_rounded.q = saturate16(36'(second_rounded_q));
 
   // Advance the stage valids
   always_ff @(posedge clk) begin

@@ -16,10 +16,11 @@ package jungfrau_ce_pkg;
   localparam int SUM_WIDTH = 28;
 
   // CORDIC
+  // Iteration 15 adds A(15) = 0 to the angle, so only iterations 0 to 14 are built.
   localparam int CORDIC_WIDTH = 20;
-  localparam int CORDIC_ITERATIONS = 16;
+  localparam int CORDIC_ITERATIONS = 15;
   localparam int CORDIC_PER_STAGE = 3;
-  localparam int CORDIC_STAGES = 6;
+  localparam int CORDIC_STAGES = (CORDIC_ITERATIONS + CORDIC_PER_STAGE - 1) / CORDIC_PER_STAGE;
 
   // Descriptor on desc_data
   typedef struct packed {
@@ -140,6 +141,24 @@ package jungfrau_ce_pkg;
       return 16'sh8000;
     end
     return value[15:0];
+  endfunction
+
+  // Add five 34-bit terms through a carry-save tree and one carry-propagate adder
+  function automatic logic [33:0] add_five(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c,
+                                           input logic [33:0] d, input logic [33:0] e);
+    logic [33:0] sum_one;
+    logic [33:0] carry_one;
+    logic [33:0] sum_two;
+    logic [33:0] carry_two;
+    logic [33:0] sum_three;
+    logic [33:0] carry_three;
+    sum_one = a ^ b ^ c;
+    carry_one = ((a & b) | (a & c) | (b & c)) << 1;
+    sum_two = sum_one ^ carry_one ^ d;
+    carry_two = ((sum_one & carry_one) | (sum_one & d) | (carry_one & d)) << 1;
+    sum_three = sum_two ^ carry_two ^ e;
+    carry_three = ((sum_two & carry_two) | (sum_two & e) | (carry_two & e)) << 1;
+    return sum_three + carry_three;
   endfunction
 
   // Advance a Gold register by one word of 8 bits

@@ -8,24 +8,29 @@ module lane_scheduler
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    test_enable,
+  // Descriptor queue
   input  logic                    queue_valid,
   input  logic [63:0]             queue_data,
   output logic                    queue_ready,
+  // Slot halves of the extractor
   input  logic [1:0]              half_ready,
   input  logic [1:0]              half_writing,
   input  logic [1:0][3:0]         half_slot,
   input  logic [1:0][13:0]        half_dmrs_mask,
   input  logic [1:0][1:0]         half_pscch_len,
   output logic [1:0]              half_release,
+  // Status events
   output logic                    event_reject,
   output logic                    event_late,
   output logic                    event_slot_done,
+  // Lanes
   input  logic [LANES-1:0]        lane_free,
   input  logic [LANES-1:0]        unit_done,
   input  logic [LANES-1:0][1:0]   unit_done_tag,
   output logic [LANES-1:0]        job_start,
   output job_t                    job,
   output logic [LANES-1:0][2:0]   job_position,
+  // Angle unit
   input  logic [TAGS-1:0]         increment_valid,
   output logic                    group_start,
   output logic [1:0]              group_tag,
@@ -81,6 +86,7 @@ module lane_scheduler
   logic [TAGS-1:0][5:0]  unit_total;
   logic [TAGS*TAGS-1:0]  older;
   logic [5:0]            oldest_next;
+  logic [TAGS-1:0]       stale;
   logic [TAGS-1:0]       eligible;
   logic [TAGS-1:0]       oldest;
   logic [1:0]            oldest_tag;
@@ -321,7 +327,7 @@ module lane_scheduler
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       unit_total[t] = (6'(entry_count[t]) + 6'd1) << 2;
-      eligible[t] = entry_valid[t] && increment_valid[t] && next_unit[t] != unit_total[t];
+      eligible[t] = entry_valid[t] && !stale[t] && increment_valid[t] && next_unit[t] != unit_total[t];
     end
     for (int t = 0; t < TAGS; t++) begin
       oldest[t] = eligible[t];
@@ -402,6 +408,23 @@ module lane_scheduler
     assign entry[t] = kept;
     assign entry_half[t] = kept.half;
     assign entry_count[t] = kept.count_minus_one;
+  end
+
+  // Ignore a reused tag's increments until the angle unit has cleared them
+  // The angle unit clears them two cycles after the group starts, so until it has been seen low
+  // the flag still belongs to the transmitter that had the tag before.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (correlation_dispatch && free_tag == 2'(t)) begin
+          stale[t] <= 1'b1;
+        end else if (!increment_valid[t]) begin
+          stale[t] <= 1'b0;
+        end
+      end
+    end
   end
 
   // Count units out and in
