@@ -21,7 +21,7 @@ module reset_xcheck_tb;
   logic est_tlast;
   logic [49:0] est_tuser;
   logic [3:0] est_tid;
-  logic est_tready = 1'b1;
+  logic est_tready = 1'b0;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
