@@ -303,9 +303,11 @@ Offset loop
 
 From a transmitter's last correlation product to its increments being available to every lane takes at most
 20 cycles when the angle unit is idle. An assertion in the angle unit checks this on every transmitter that
-met no other at the angle unit, in every testbench run. The plan's budget was 18 cycles. The CORDIC needs
-only five stages, because iteration 15 adds ``A(15) = 0`` and is left out, and the angles are computed in
-the order fine, coarse, timing, so that the ``R(Δ)`` multiply of the unwrap overlaps the last CORDIC.
+met no other at the angle unit, in every testbench run. The plan's budget was 18 cycles, with three CORDIC
+iterations a cycle. The built CORDIC does two iterations a cycle in eight stages, because three 20-bit
+add-subtract steps in series missed the period by about 200 ps in a trial placement of the angle unit
+alone. Iteration 15 adds ``A(15) = 0`` and is left out, and the angles are computed in the order fine,
+coarse, timing, so that the ``R(Δ)`` multiply of the unwrap overlaps the last CORDIC stage.
 
 =================================================== ======
 step (plan)                                         cycles
@@ -319,11 +321,9 @@ write the increment table                           2
 total                                               18
 =================================================== ======
 
-The built loop takes 14 cycles from the last product to the table write when the transmitter meets no
-other at the angle unit.
-
-Each CORDIC iteration needs the sign of a 20-bit sum before the next can start, about 270 ps at SS, so
-three fit in a cycle and four do not. Transmitters that finish together queue at the angle unit.
+The built loop takes 17 cycles from the last product to the table write when the transmitter meets no
+other at the angle unit: 14 with the five stages of three iterations, and three more for the eight
+stages of two. Transmitters that finish together queue at the angle unit.
 
 Read pipeline
 ~~~~~~~~~~~~~

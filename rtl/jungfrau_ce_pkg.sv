@@ -19,7 +19,7 @@ package jungfrau_ce_pkg;
   // Iteration 15 adds A(15) = 0 to the angle, so only iterations 0 to 14 are built.
   localparam int CORDIC_WIDTH = 20;
   localparam int CORDIC_ITERATIONS = 15;
-  localparam int CORDIC_PER_STAGE = 3;
+  localparam int CORDIC_PER_STAGE = 2;
   localparam int CORDIC_STAGES = (CORDIC_ITERATIONS + CORDIC_PER_STAGE - 1) / CORDIC_PER_STAGE;
 
   // Descriptor on desc_data
