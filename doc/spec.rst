@@ -80,7 +80,8 @@ symbol.
    returned. ``SLOT_DONE`` is set in ``STATUS``.
 
 Descriptors for slot ``N`` can arrive before its half is handed to estimation. They wait at the head of the
-descriptor queue, in arrival order, and the queue holds up to 16 of them.
+descriptor queue, in arrival order. The queue holds 16 of them and the scheduler holds the head while it
+waits, so 17 descriptors can wait before ``desc_ready`` falls.
 
 Descriptors
 -----------

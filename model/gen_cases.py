@@ -6,7 +6,7 @@ import math
 import random
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -214,15 +214,17 @@ def rejected():
              SlotPlan(5, [make_transmitter(randomizer, 3, 2, 3, FULL_PATTERN),
                           make_transmitter(randomizer, 4, 5, 1, symbols_mask(4, 7))]),
              SlotPlan(6, [make_transmitter(randomizer, 5, 6, 2, symbols_mask(7, 10))])]
-    offers = [Offer(0, symbol_beats(5), describe(4, accepted_first)),
-              Offer(0, symbol_beats(5), describe(4, rejects[0])),
-              Offer(0, symbol_beats(5), describe(4, rejects[1])),
-              Offer(0, symbol_beats(5), describe(4, accepted_second)),
-              Offer(0, symbol_beats(5), describe(4, rejects[2])),
-              Offer(0, symbol_beats(5), describe(4, rejects[3])),
-              Offer(0, symbol_beats(5), describe(4, rejects[4])),
-              Offer(0, symbol_beats(5), describe(4, closing, last=True)),
-              Offer(0, symbol_beats(5), describe(4, make_transmitter(randomizer, 14, 1, 2, FULL_PATTERN)))]
+
+    # Reject patterns of five and twelve symbols, more than a pool stores
+    longer = [make_transmitter(randomizer, 15, 0, 1, FULL_PATTERN | symbols_mask(13)),
+              make_transmitter(randomizer, 0, 2, 2, symbols_mask(*range(1, 13)))]
+
+    # Fill the queue while slot 4 is written, so that the last descriptors wait on the port
+    waiting = [accepted_first, rejects[0], rejects[1], accepted_second, rejects[2], rejects[3], rejects[4],
+               longer[0], longer[1], replace(accepted_first, tid=6), rejects[0], replace(accepted_second, tid=7),
+               rejects[3], accepted_first, longer[0], accepted_second, rejects[1]]
+    offers = [Offer(0, symbol_beats(5), describe(4, transmitter)) for transmitter in waiting]
+    offers.append(Offer(0, symbol_beats(5), describe(4, closing, last=True)))
     offer_all(offers, 1, slots[1], symbol_beats(5))
     offer_all(offers, 2, slots[2], symbol_beats(5))
     return Scenario("rejected", 106, slots, offers)

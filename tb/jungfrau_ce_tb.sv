@@ -20,6 +20,7 @@ module jungfrau_ce_tb;
   localparam int PREROLL_BEATS = 24;
   localparam int RANDOM_SYMBOL_BEATS = 20;
   localparam int RANDOM_SLOT_BEATS = 240;
+  localparam int QUEUE_DEPTH = 16;
 
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -151,6 +152,8 @@ module jungfrau_ce_tb;
   int core_release_cycle = 0;
   int sweep_count = 0;
   real sweep_offset [64];
+  int queue_waiting = 0;
+  int taken_at_first_handoff = -1;
 
   // Shared progress
   int file_beats_taken = 0;
@@ -703,6 +706,15 @@ module jungfrau_ce_tb;
       note($sformatf("plan: %0d double resets swept from %.1f to %.1f ns after a POOL write completes", sweep_count, sweep_offset[0], sweep_offset[sweep_count - 1]));
     end
 
+    // Count the leading descriptors that must wait at the head while the first slot is written
+    queue_waiting = 0;
+    while (queue_waiting < desc_count && int'(desc_mem[queue_waiting][3:0]) == slot_number[0] &&
+           int'(desc_mem[queue_waiting][95:64]) > slot_first_beat[0] &&
+           int'(desc_mem[queue_waiting][95:64]) + 64 <= slot_last_dmrs[0]) begin
+      queue_waiting++;
+    end
+    if (queue_waiting > QUEUE_DEPTH + 1) note($sformatf("plan: %0d descriptors wait for slot %0d, so the block must take %0d and leave the rest on the port until the handoff", queue_waiting, slot_number[0], QUEUE_DEPTH + 1));
+
     // Count required and optional beats per slot
     must_total = 0;
     for (int unit = 0; unit < unit_count; unit++) begin
@@ -972,6 +984,7 @@ module jungfrau_ce_tb;
     for (int entry = 0; entry < slot_count; entry++) begin
       if (slot_first_beat[entry] == beat) note($sformatf("slot %0d: first beat (FFT beat %0d) taken at cycle %0d", slot_number[entry], beat, cycle));
       if (slot_last_dmrs[entry] == beat) slot_dmrs_cycle[entry] = cycle;
+      if (slot_last_dmrs[entry] == beat && entry == 0) taken_at_first_handoff = descriptors_taken;
     end
   endfunction
 
@@ -1621,6 +1634,145 @@ module jungfrau_ce_tb;
     else note($sformatf("long core reset released: core configured after %0d polls, ready outputs high again", used));
   endtask
 
+  // One late event while STATUS is cleared every other cycle
+
+  // Offer one descriptor and wait until it is taken
+  task automatic offer_descriptor(input logic [63:0] descriptor);
+    bit ready;
+    wait_clk_phase(0.1);
+    desc_data = descriptor;
+    desc_valid = 1'b1;
+    forever begin
+      wait_clk_phase(0.9);
+      ready = desc_ready;
+      @(posedge clk);
+      if (ready) break;
+    end
+    #(clk_period * 0.1);
+    desc_valid = 1'b0;
+  endtask
+
+  // A single event sets STATUS once, so a clear in every other cycle ends it within two cycles.
+  task automatic late_event_check();
+    logic [31:0] unused;
+    logic error;
+    bit completed;
+    bit stop;
+    bit sampled;
+    int high_run;
+    int longest_run;
+    int rises;
+    int clears;
+    int since_fall;
+    int cycles;
+    note("late event: one DESC_LATE while STATUS is cleared in every other apb_clk cycle");
+    expect_write(ADDRESS_STATUS, STATUS_FIELDS, 4'hF, 1'b0, "STATUS clear before the late event");
+    expect_write(ADDRESS_IRQ_ENABLE, STATUS_DESC_LATE, 4'hF, 1'b0, "IRQ_ENABLE for DESC_LATE alone");
+    expect_read(ADDRESS_STATUS, '0, 1'b0, "STATUS before the late event");
+    stop = 1'b0;
+    high_run = 0;
+    longest_run = 0;
+    rises = 0;
+    clears = 0;
+    since_fall = -1;
+    fork
+
+      // Clear every STATUS bit with back-to-back writes
+      begin
+        while (!stop) begin
+          apb_access(1'b1, ADDRESS_STATUS, STATUS_FIELDS, 4'hF, 1'b1, unused, error, completed);
+          clears++;
+        end
+      end
+
+      // Offer a descriptor of the last slot, which is closed and returned
+      begin
+        repeat (10) @(posedge apb_clk);
+        offer_descriptor(64'(slot_number[slot_count - 1]));
+        note($sformatf("late event: descriptor of slot %0d taken at cycle %0d", slot_number[slot_count - 1], cycle_now()));
+      end
+
+      // Measure apb_irq before each apb_clk edge
+      begin
+        cycles = 0;
+        while (cycles < 400 && since_fall < 30) begin
+          @(posedge apb_clk);
+          #(apb_period * 0.9);
+          sampled = apb_irq;
+          cycles++;
+          if (sampled === 1'b1) begin
+            if (high_run == 0) rises++;
+            high_run++;
+            since_fall = -1;
+          end else begin
+            if (high_run > 0) since_fall = 0;
+            else if (since_fall >= 0) since_fall++;
+            high_run = 0;
+          end
+          if (high_run > longest_run) longest_run = high_run;
+        end
+        stop = 1'b1;
+      end
+    join
+
+    // Expect one short pulse and a clear STATUS
+    if (rises != 1) report_error($sformatf("late event: apb_irq rose %0d times, expected once", rises));
+    if (longest_run > 2) report_error($sformatf("late event: apb_irq stayed high for %0d cycles under a clear in every other cycle, at most 2 expected, so the event set STATUS more than once", longest_run));
+    expect_read(ADDRESS_STATUS, '0, 1'b0, "STATUS after the late event and the clears");
+    expect_write(ADDRESS_IRQ_ENABLE, 32'h0, 4'hF, 1'b0, "IRQ_ENABLE back to 0");
+    note($sformatf("late event: apb_irq high once for %0d cycles, %0d clears written", longest_run, clears));
+  endtask
+
+  // Resets in test mode
+
+  // In test mode the raw reset inputs act at the next edge, without the synchronizers.
+  task automatic test_mode_reset_check();
+    int release_cycle;
+    int used;
+    note("test mode: scan_mode high, each reset pulsed low across two edges");
+    expect_write(ADDRESS_POOL, POOL_ALTERNATE, 4'hF, 1'b0, "POOL before the test-mode resets");
+    wait_cfg_state(CFG_CONFIGURED, 100, 1'b1, "POOL before the test-mode resets", used);
+    wait_clk_phase(0.5);
+    scan_mode = 1'b1;
+
+    // Pulse rst_n and expect the ready outputs low after the first edge
+    repeat (4) @(posedge clk);
+    wait_clk_phase(0.4);
+    if (fft_tready !== 1'b1 || desc_ready !== 1'b1) report_error($sformatf("test mode: fft_tready %b desc_ready %b before the core reset, both idle and expected high", fft_tready, desc_ready));
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(clk_period * 0.1);
+    if (fft_tready !== 1'b0 || desc_ready !== 1'b0) report_error($sformatf("test mode: fft_tready %b desc_ready %b after the first edge of rst_n low, expected both low", fft_tready, desc_ready));
+    @(posedge clk);
+    wait_clk_phase(0.4);
+    rst_n = 1'b1;
+    release_cycle = cycle_now();
+
+    // Pulse apb_rst_n and expect pready low after the first edge
+    @(posedge apb_clk);
+    #(apb_period * 0.4);
+    apb_rst_n = 1'b0;
+    irq_enable_shadow = '0;
+    irq_quiet_edges = -4;
+    @(posedge apb_clk);
+    #(apb_period * 0.1);
+    if (apb_pready !== 1'b0) report_error("test mode: apb_pready high after the first edge of apb_rst_n low");
+    @(posedge apb_clk);
+    #(apb_period * 0.4);
+    apb_rst_n = 1'b1;
+    repeat (2) @(posedge apb_clk);
+    #(apb_period * 0.1);
+    expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, "POOL after the test-mode APB reset");
+
+    // Leave test mode and expect the core configured again
+    wait_clk_phase(0.5);
+    scan_mode = 1'b0;
+    wait_cfg_state(CFG_CONFIGURED, 200, 1'b1, "after the test-mode resets", used);
+    repeat (20) @(posedge clk);
+    if (last_fft_ready_cycle <= release_cycle || last_desc_ready_cycle <= release_cycle) report_error("test mode: fft_tready or desc_ready did not rise after the core was configured again");
+    else note($sformatf("test mode: core configured again after %0d polls, ready outputs high again", used));
+  endtask
+
   // Watchdog and progress
 
   initial begin
@@ -1713,7 +1865,14 @@ module jungfrau_ce_tb;
       else $display("FIGURE estimate_cycles %0d", figure);
       note($sformatf("estimate cycles over %0d full-pool slots: largest %0d (limit 14000)", full_slots, figure));
     end
+    // Check the queue depth: 16 entries plus the head that the scheduler holds while it waits
+    if (queue_waiting > QUEUE_DEPTH + 1) begin
+      if (taken_at_first_handoff != QUEUE_DEPTH + 1) report_error($sformatf("descriptor queue: %0d descriptors taken while %0d waited for slot %0d, expected %0d", taken_at_first_handoff, queue_waiting, slot_number[0], QUEUE_DEPTH + 1));
+      else note($sformatf("descriptor queue: %0d of %0d waiting descriptors taken before the handoff of slot %0d", taken_at_first_handoff, queue_waiting, slot_number[0]));
+    end
     if (run_core_reset) core_hold_check();
+    if (run_apb_config) late_event_check();
+    if (run_apb_reset) test_mode_reset_check();
 
     // Give the verdict
     print_summary();
