@@ -235,15 +235,11 @@ module estimator_lane
   endfunction
 
   // Multiply by a 4-bit count modulo 65,536
+  // One product lets synthesis build a carry-save tree, where four shifted adds would run in series.
   function automatic logic [15:0] times_small(input logic [15:0] value, input logic [3:0] factor);
-    logic [15:0] total;
-    total = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (factor[b]) begin
-        total = total + (value << b);
-      end
-    end
-    return total;
+    logic [19:0] total;
+    total = value * factor;
+    return total[15:0];
   endfunction
 
   // Average two components
