@@ -1,8 +1,8 @@
 Run 02: mutants and coverage
 ============================
 
-``signoff run signoff/jungfrau_ce.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit
-fd... (this record's commit) with ``LANES`` = 3 passed every selected check:
+``signoff run signoff/jungfrau_ce.toml --only lock,design,bench,coverage,mutants`` on the RTL of
+commit 9918150 with ``LANES`` = 3 passed every selected check:
 
 ========================= ============ ============
 figure                    first draw   bar

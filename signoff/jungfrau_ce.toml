@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/jungfrau_ce/results/asap7/jungfrau_ce/base/1_2_yosys.v"
-odb = "build/jungfrau_ce/results/asap7/jungfrau_ce/base/6_final.odb"
-gds = "build/jungfrau_ce/results/asap7/jungfrau_ce/base/6_final.gds"
+synth = "build/jungfrau_ce/results/1_2_yosys.v"
+odb = "build/jungfrau_ce/results/6_final.odb"
+gds = "build/jungfrau_ce/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -32,3 +32,21 @@ scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by reset_sync"
+
+# subcarrier 3 of each FFT beat is never a DMRS position
+[[allow]]
+what = "unread_input"
+names = ["fft_tdata[192]", "fft_tdata[193]", "fft_tdata[194]", "fft_tdata[195]", "fft_tdata[196]", "fft_tdata[197]", "fft_tdata[198]", "fft_tdata[199]", "fft_tdata[200]", "fft_tdata[201]", "fft_tdata[202]", "fft_tdata[203]", "fft_tdata[204]", "fft_tdata[205]", "fft_tdata[206]", "fft_tdata[207]", "fft_tdata[208]", "fft_tdata[209]", "fft_tdata[210]", "fft_tdata[211]", "fft_tdata[212]", "fft_tdata[213]", "fft_tdata[214]", "fft_tdata[215]", "fft_tdata[216]", "fft_tdata[217]", "fft_tdata[218]", "fft_tdata[219]", "fft_tdata[220]", "fft_tdata[221]", "fft_tdata[222]", "fft_tdata[223]", "fft_tdata[224]", "fft_tdata[225]", "fft_tdata[226]", "fft_tdata[227]", "fft_tdata[228]", "fft_tdata[229]", "fft_tdata[230]", "fft_tdata[231]", "fft_tdata[232]", "fft_tdata[233]", "fft_tdata[234]", "fft_tdata[235]", "fft_tdata[236]", "fft_tdata[237]", "fft_tdata[238]", "fft_tdata[239]", "fft_tdata[240]", "fft_tdata[241]", "fft_tdata[242]", "fft_tdata[243]", "fft_tdata[244]", "fft_tdata[245]", "fft_tdata[246]", "fft_tdata[247]", "fft_tdata[248]", "fft_tdata[249]", "fft_tdata[250]", "fft_tdata[251]", "fft_tdata[252]", "fft_tdata[253]", "fft_tdata[254]", "fft_tdata[255]"]
+reason = "PSSCH DMRS sits on even subcarriers and PSCCH DMRS on 4k + 1, so the fourth subcarrier of a beat is never stored"
+
+# reserved descriptor bits
+[[allow]]
+what = "unread_input"
+names = ["desc_data[30]", "desc_data[31]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "bits 31:30 and 63:48 of a descriptor are reserved and ignored by the interface"
+
+# APB addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and the interface ignores the byte offset"
