@@ -1,0 +1,135 @@
+# Jungfrau-CE build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+NUM_CORES ?= 8
+BUILD ?= build/jungfrau_ce
+DESIGN_JSON ?= design.json
+
+BUILD_DIR := $(abspath $(BUILD))
+RESULTS := $(BUILD_DIR)/results
+LOGS := $(BUILD_DIR)/logs
+STAMPS := $(BUILD_DIR)/stamps
+
+# Run ORFS steps from this folder, with every result under the build folder
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(BUILD_DIR) \
+	RESULTS_DIR=$(RESULTS) \
+	LOG_DIR=$(LOGS) \
+	REPORTS_DIR=$(BUILD_DIR)/reports \
+	OBJECTS_DIR=$(BUILD_DIR)/objects
+
+# Stage inputs. Each stage runs again when the content of its inputs, the thread count or a tool
+# version changes, since every checkout is laid anew while the build folder stays. Paths are left
+# out, so that a clone elsewhere reuses the same build.
+RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON))
+SHARED_INPUTS = flow/config.mk scripts/design_files.py $(DESIGN_JSON)
+INPUTS_synth = $(SHARED_INPUTS) $(RTL_FILES) flow/stages/synth.mk $(wildcard flow/constraints/*.sdc)
+INPUTS_floorplan = $(SHARED_INPUTS) flow/stages/floorplan.mk $(wildcard flow/floorplan/*.tcl)
+INPUTS_place = $(SHARED_INPUTS) flow/stages/place.mk flow/floorplan/pins.tcl $(wildcard flow/place/*.tcl)
+INPUTS_cts = $(SHARED_INPUTS) flow/stages/cts.mk $(wildcard flow/cts/*.tcl) $(wildcard flow/constraints/*.sdc)
+INPUTS_route = $(SHARED_INPUTS) flow/stages/route.mk $(wildcard flow/route/*.tcl) flow/place/connect_supplies.tcl
+TOOLS = $(shell yosys -V; openroad -version)
+
+.PHONY: all synth floorplan global-place place cts route finish signoff check-constraints check-floorplan power-sources image ci clean FORCE
+
+all: place
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds
+
+# Rewrite a stage's stamp only when the hash of its inputs changes
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ cat $(INPUTS_$*) | sha256sum; echo 'NUM_CORES=$(NUM_CORES) $(TOOLS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of stage $* changed"; fi
+
+# Synthesize, with Yosys mapping to LVT alone
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	$(ORFS) SYNTH_LVT_ONLY=1 do-yosys-canonicalize do-yosys
+	$(ORFS) do-1_synth
+
+# Replace scan flip-flops, size the core, place SRAMs, taps and the power grid
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+
+# Place globally, stitch the scan chains and place the pins
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Buffer, repair setup at the slow corner and legalize
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Build the clock tree, then repair setup and hold against the re-read constraints
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+
+# Route globally and in detail
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
+	$(ORFS) do-route
+
+# Fill, report and stream out
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Judge the finished block
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/jungfrau_ce.toml
+
+# Project checks. A check passes only on its own closing line, so a crash fails too.
+CHECKED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+PASSED = grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(LOGS)/$(1).log || { echo "make: $(1) failed"; exit 1; }
+
+# Read each mode's constraints on the placed design: no message, no unconstrained endpoint
+check-constraints: $(CHECKED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_flow \
+		CHECK_ODB=$(CHECKED_ODB) CHECK_SDC=flow/constraints/flow.sdc CHECK_SETUP=1 ASYNC_INPUTS="rst_n apb_rst_n"
+	@$(call PASSED,check_constraints_flow)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_func \
+		CHECK_ODB=$(CHECKED_ODB) CHECK_SDC=flow/constraints/func.sdc CHECK_SETUP=1 ASYNC_INPUTS="rst_n apb_rst_n"
+	@$(call PASSED,check_constraints_func)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_scan_shift \
+		CHECK_ODB=$(CHECKED_ODB) CHECK_SDC=flow/constraints/scan_shift.sdc CHECK_SETUP=0 ASYNC_INPUTS="rst_n apb_rst_n"
+	@$(call PASSED,check_constraints_scan_shift)
+
+# Hold the floorplan and the placed design to the specification's outline, keep-out, pin edges,
+# macro orientation, routing layers, scan chains and threshold mix. CHECK_EXPECT=B0=R0 must fail.
+FLOORPLAN_TARGETS = UTILIZATION_PCT=46 UTILIZATION_TOLERANCE_PCT=2 SLVT_MAX_PCT=25 CHECK_EXPECT="$(CHECK_EXPECT)"
+check-floorplan: $(RESULTS)/2_floorplan.odb $(CHECKED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(RESULTS)/2_floorplan.odb CHECK_ITEMS="utilization outline macros keepout layers" $(FLOORPLAN_TARGETS)
+	@$(call PASSED,check_floorplan)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
+		CHECK_ODB=$(CHECKED_ODB) CHECK_ITEMS="macros keepout pins scan supply vt" $(FLOORPLAN_TARGETS)
+	@$(call PASSED,check_placed)
+
+# Write signoff's power feed points from the floorplan; the file is committed with this generator
+power-sources: $(RESULTS)/2_floorplan.odb
+	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
+
+# Draw the placed design
+image: $(CHECKED_ODB)
+	LAYOUT_ODB=$(CHECKED_ODB) LAYOUT_SHAPES=$(BUILD_DIR)/reports/layout.shapes openroad -no_init -exit scripts/layout_image.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/reports/layout.shapes $(BUILD_DIR)/reports/layout.png
+
+# Continuous integration: the bench, the flow through global placement, constraints and floorplan
+ci:
+	signoff run signoff/jungfrau_ce.toml --only lock,design,bench
+	$(MAKE) global-place
+	$(MAKE) check-constraints
+	signoff run signoff/jungfrau_ce.toml --early $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
