@@ -403,3 +403,34 @@ at 100 MHz on both clocks.
 The configuration crosses from ``apb_clk`` to ``clk`` by a request and acknowledge handshake with two-flop
 synchronizers, carrying the whole configuration word into the core shadow, which the extractor copies at the
 next slot mark. Status events cross back the same way as a snapshot of the events since the last one.
+
+Floorplan and sizes
+-------------------
+
+The outline follows from the synthesized netlist with scan, at 46% utilization counted as standard-cell
+and SRAM area over the core. The first placed netlist (Run 04 in ``runs/``) gives these sizes.
+
+=============================================== ================================
+quantity                                        value
+=============================================== ================================
+standard cells placed, taps aside               131,472
+standard-cell area                              18,386 um2
+eight SRAMs, 33.25 x 84.0 um each               22,344 um2
+core at 46%                                     296.1 x 295.9 um
+die, with a 2.16 um margin                      300.5 x 300.5 um
+aspect ratio                                    1.00
+=============================================== ================================
+
+The plan assumed about 50,000 cells and a 250 um core. A lane synthesizes to about 23,000 cells and the
+angle unit to 14,000, so with ``LANES`` = 3 the block is about 2.6 times the planned count, and the core
+grows to about 296 um. The outline is fixed at RTL freeze.
+
+The banks stand in two rows flush with the south and north core edges, in facing pairs with 30 um
+channels that hold the bank ports: the west pairs at the west edge, the southeast pair at the east edge,
+and the northeast pair shifted west to clear the 25 x 25 um keep-out at the die's northeast corner. South
+banks are ``MY`` and ``R0``, and north banks ``R180`` and ``MX``, so that each pair's pins face its
+channel. The keep-out is a hard placement blockage with no rows and a routing blockage on M1 to M4. The
+logic is placed without fences in the center band between the rows. FFT and descriptor pins are on the
+west edge and estimate pins on the east edge, and APB, scan, clocks and resets on the south edge between
+the bank pairs. Signals route on M1 to M7, and M8 and M9 carry the power grid,
+fed in sign-off at M9 points 50 um apart for each rail.

@@ -1,0 +1,16 @@
+Jungfrau-CE runs
+================
+
+Timing is setup at SS with 5% OCV and 30 ps uncertainty, from the flow's own reports. Hold, overflow and
+DRC are reported once the clock tree and routing exist. Area is the standard-cell area in um2 and the
+utilization over the core, SRAMs included.
+
+===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
+run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DRC   area              record
+===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
+01    1ef0362   synthesis, LANES = 4    n/a       n/a        n/a    n/a       n/a   17,467            r01_first_synthesis.rst
+03    ad84070   detailed placement      -95       -16.1      n/a    n/a       n/a   48% utilization   r03_placement_without_booth.rst
+04    9918150   detailed placement      -4        -0.011     n/a    n/a       n/a   18,386, 47%       r04_placement_with_booth.rst
+===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
+
+Run 02 (r02_mutants_coverage.rst) is a sign-off run of the function checks and has no layout.

@@ -1,0 +1,60 @@
+# Jungfrau-CE
+
+Jungfrau-CE is the sidelink multi-transmitter channel estimator of an NR V2X handset modem. It takes
+frequency-domain resource elements from the receive FFT, stores the DMRS of each subchannel in its own
+SRAM bank, and runs a pool of estimator lanes that descramble each transmitter's pilots, measure and
+remove its timing and frequency offsets, and interpolate the channel over its subchannels. It is one flat
+ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 MHz APB clock.
+
+![Placed layout](runs/layout.png)
+
+The block is **not signed off**. The design has been taken through global placement and placement with
+timing repair; clock tree, routing, GDS and the whole sign-off run are still open.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack -4 ps, TNS -0.011 ns after detailed placement, placement parasitics, ideal clock | Run 04, 9918150 |
+| hold at FF, 8 ps uncertainty | no negative slack | not run: needs the clock tree | open |
+| `apb_clk` | 10 ns, asynchronous | met at placement | Run 04, 9918150 |
+| port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | in the constraints of both modes; `signoff --early` | see `runs/` |
+| slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
+| function | bit-exact to the reference model | 11 of 11 bench runs pass | bench, c012b4d |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | Run 02, 9918150 |
+| coverage | 90% of lines and branches | 100% and 100% | Run 02, 9918150 |
+| size | about 50,000 placed cells | 131,472 placed cells with `LANES` = 3 | Run 04, 9918150 |
+| outline | aspect 0.9 to 1.1 at 46% | die 300.5 x 300.5 um, core 296.1 x 295.9 um, 46.5% | Run 04, 9918150 |
+| keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, blockages on M1 to M4 | Run 04, 9918150 |
+| pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 04, 9918150 |
+| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73 | Run 04, 9918150 |
+| SLVT share | at most 25% of cells | 1.2% | Run 04, 9918150 |
+| routing layers | signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | open |
+| static IR drop | 3% per rail, 4 mW per SRAM | not run: needs the routed database | open |
+| sign-off | SIGNOFF PASS | not run beyond `--only lock,design,bench,coverage,mutants` and `--early` | open |
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: the bench, mutants, the flow through global placement, the constraint and floorplan checks and `signoff run --early` |
+| `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each saved as a database under `build/jungfrau_ce/results` |
+| `make cts`, `make route`, `make signoff` | the later stages and the whole sign-off run |
+| `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the reference model |
+| `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
+
+`build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
+
+The repository needs these installed tools: the `signoff` command (the project's sign-off; only its
+SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys
+with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3.11. The design is one flat
+level, so sign-off's flat timing across a hierarchy has nothing to judge.
+
+## Documents
+
+| document | content |
+|---|---|
+| `doc/spec.rst` | the specification: function bit by bit, slot timeline, resets, sizes and floorplan |
+| `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
+| `doc/design_review.rst` | review findings and the test or run that covers each |
+| `runs/` | the table of runs and a record of each run that decided something |
