@@ -29,4 +29,9 @@ The picture (``layout.png``) shows the eight banks in facing pairs at the four c
 the northeast keep-out, and the logic gathered at the center between the bank rows, with the bank
 ports in the channels between each pair. Congestion was not judged: it needs global routing.
 
+``signoff run signoff/jungfrau_ce.toml --early`` on this run's ``3_place.odb`` passed lock, placement
+(taps), sdc, constrained and exceptions in both modes at three corners, with 79,286 timed endpoints and
+12 exceptions. It noted that the two reset pins are timed by ``set_max_delay`` alone, with no port budget.
+``scripts/check_floorplan.tcl`` passed all 67 of its items on the same database.
+
 Not run here: clock tree, routing, hold repair, and sign-off's timing on extracted parasitics.

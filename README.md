@@ -18,7 +18,7 @@ timing repair; clock tree, routing, GDS and the whole sign-off run are still ope
 | core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack -4 ps, TNS -0.011 ns after detailed placement, placement parasitics, ideal clock | Run 04, 9918150 |
 | hold at FF, 8 ps uncertainty | no negative slack | not run: needs the clock tree | open |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 04, 9918150 |
-| port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | in the constraints of both modes; `signoff --early` | see `runs/` |
+| port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
 | function | bit-exact to the reference model | 11 of 11 bench runs pass | bench, c012b4d |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | Run 02, 9918150 |
