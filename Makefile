@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # version changes, since every checkout is laid anew while the build folder stays. Paths are left
 # out, so that a clone elsewhere reuses the same build.
 RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON))
-SHARED_INPUTS = flow/config.mk scripts/design_files.py $(DESIGN_JSON)
+SHARED_INPUTS = flow/config.mk $(DESIGN_JSON)
 INPUTS_synth = $(SHARED_INPUTS) $(RTL_FILES) flow/stages/synth.mk $(wildcard flow/constraints/*.sdc)
 INPUTS_floorplan = $(SHARED_INPUTS) flow/stages/floorplan.mk $(wildcard flow/floorplan/*.tcl)
 INPUTS_place = $(SHARED_INPUTS) flow/stages/place.mk flow/floorplan/pins.tcl $(wildcard flow/place/*.tcl)
@@ -34,7 +34,7 @@ INPUTS_cts = $(SHARED_INPUTS) flow/stages/cts.mk $(wildcard flow/cts/*.tcl) $(wi
 INPUTS_route = $(SHARED_INPUTS) flow/stages/route.mk $(wildcard flow/route/*.tcl) flow/place/connect_supplies.tcl
 TOOLS = $(shell yosys -V; openroad -version)
 
-.PHONY: all synth floorplan global-place place cts route finish signoff check-constraints check-floorplan power-sources image ci clean FORCE
+.PHONY: all synth floorplan global-place place cts route finish signoff check-constraints check-floorplan scan-shift power-sources image ci clean FORCE
 
 all: place
 
@@ -111,6 +111,10 @@ check-floorplan: $(RESULTS)/2_floorplan.odb $(CHECKED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
 		CHECK_ODB=$(CHECKED_ODB) CHECK_ITEMS="macros keepout pins scan supply vt" $(FLOORPLAN_TARGETS)
 	@$(call PASSED,check_placed)
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-shift: $(CHECKED_ODB)
+	SCAN_BUILD=$(BUILD_DIR)/scan_shift scripts/scan_shift_sim.sh $(CHECKED_ODB)
 
 # Write signoff's power feed points from the floorplan; the file is committed with this generator
 power-sources: $(RESULTS)/2_floorplan.odb
