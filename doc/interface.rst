@@ -110,9 +110,10 @@ APB access while the core is in reset               completes at once. A ``POOL`
                                                     when the core leaves reset. ``CFG_STATE[1]`` reads 0.
 configuration written in mid-slot                   takes effect at the next slot mark. Each half keeps
                                                     the configuration that it was written under.
-slot mark while both halves are in use              ``fft_tready`` falls with the slot's first beat held,
-                                                    ``SLOT_WAIT`` is set, and the beat is taken when a
-                                                    half is returned.
+slot mark while both halves are in use              the first beat of the slot and at most one more are
+                                                    taken and held, ``fft_tready`` falls, ``SLOT_WAIT`` is
+                                                    set, and the held beats are stored when a half is
+                                                    returned. No beat is lost.
 descriptor for a slot not held or already closed    dropped, ``DESC_LATE`` set, flags ignored
 descriptor for the slot being written               waits at the head of the queue until the half is
                                                     handed to estimation

@@ -69,7 +69,8 @@ symbol.
 
 1. At the slot mark, the extractor takes a free half for the slot and copies the core configuration into the
    half's own configuration, which the lanes use for that slot. A slot that finds no free half holds
-   ``fft_tready`` low with its first beat until a half is returned, and sets ``SLOT_WAIT`` in ``STATUS``.
+   its first beat, and at most one more that the registered ready let in, drops ``fft_tready`` until a
+   half is returned, and sets ``SLOT_WAIT`` in ``STATUS``.
 2. The extractor writes each stored symbol of each subchannel into its bank as the beats arrive. Other
    symbols are accepted and discarded.
 3. After the last beat of the last DMRS symbol, or at the next slot mark if that comes first, the half is
