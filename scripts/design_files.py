@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Print the RTL files of a design.json, as absolute paths."""
+"""Design file list"""
 import json
 import pathlib
 import sys
 
+# Print the RTL files that design.json lists, as absolute paths
 design_path = pathlib.Path(sys.argv[1]).resolve()
 root = pathlib.Path(__file__).resolve().parent.parent
 design = json.loads(design_path.read_text())
