@@ -1,5 +1,5 @@
 # Jungfrau-CE sign-off configuration
-include = "signoff/jungfrau_ce.limits.toml"
+include = ["signoff/jungfrau_ce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
