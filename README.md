@@ -8,15 +8,15 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 
 ![Placed layout](runs/layout.png)
 
-The block is **not signed off**. The design has been taken through global placement and placement with
-timing repair; clock tree, routing, GDS and the whole sign-off run are still open.
+The block is **not signed off**. The design has been taken through placement with timing repair, and a
+first clock tree was tried on an earlier placement. Routing, GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack -4 ps, TNS -0.011 ns after detailed placement, placement parasitics, ideal clock | Run 04, 9918150 |
-| hold at FF, 8 ps uncertainty | no negative slack | not run: needs the clock tree | open |
+| hold at FF, 8 ps uncertainty | no negative slack | -279 ps after a first clock tree and 15,170 hold buffers, on Run 03's placement | Run 05, ad84070, open |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 04, 9918150 |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
