@@ -11,6 +11,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 01    1ef0362   synthesis, LANES = 4    n/a       n/a        n/a    n/a       n/a   17,467            r01_first_synthesis.rst
 03    ad84070   detailed placement      -95       -16.1      n/a    n/a       n/a   48% utilization   r03_placement_without_booth.rst
 04    9918150   detailed placement      -4        -0.011     n/a    n/a       n/a   18,386, 47%       r04_placement_with_booth.rst
+06    8f19afb   detailed placement      -3.6      -0.014     n/a    n/a       n/a   18,268, 46.4%     r06_placement_release.rst
 05    ad84070   clock tree              -78       n/a        -279   n/a       n/a   n/a               r05_clock_tree_trial.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 

@@ -15,20 +15,20 @@ first clock tree was tried on an earlier placement. Routing, GDS and the whole s
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack -4 ps, TNS -0.011 ns after detailed placement, placement parasitics, ideal clock | Run 04, 9918150 |
+| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack -3.6 ps, TNS -0.014 ns after detailed placement, placement parasitics, ideal clock | Run 06, 8f19afb |
 | hold at FF, 8 ps uncertainty | no negative slack | -279 ps after a first clock tree and 15,170 hold buffers, on Run 03's placement | Run 05, ad84070, open |
-| `apb_clk` | 10 ns, asynchronous | met at placement | Run 04, 9918150 |
+| `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
 | function | bit-exact to the reference model | 11 of 11 bench runs pass | bench, c012b4d |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | Run 02, 9918150 |
 | coverage | 90% of lines and branches | 100% and 100% | Run 02, 9918150 |
-| size | about 50,000 placed cells | 131,472 placed cells with `LANES` = 3 | Run 04, 9918150 |
-| outline | aspect 0.9 to 1.1 at 46% | die 300.5 x 300.5 um, core 296.1 x 295.9 um, 46.5% | Run 04, 9918150 |
-| keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, blockages on M1 to M4 | Run 04, 9918150 |
-| pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 04, 9918150 |
-| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73 | Run 04, 9918150 |
-| SLVT share | at most 25% of cells | 1.2% | Run 04, 9918150 |
+| size | about 50,000 placed cells | 130,696 placed cells with `LANES` = 3 | Run 06, 8f19afb |
+| outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.4% | Run 06, 8f19afb |
+| keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, blockages on M1 to M4 | Run 06, 8f19afb |
+| pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
+| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73 | Run 06, 8f19afb |
+| SLVT share | at most 25% of cells | 1.2% | Run 06, 8f19afb |
 | routing layers | signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | open |
 | static IR drop | 3% per rail, 4 mW per SRAM | not run: needs the routed database | open |
 | sign-off | SIGNOFF PASS | not run beyond `--only lock,design,bench,coverage,mutants` and `--early` | open |
