@@ -29,6 +29,10 @@ database: outline, macro orientation and legality, channels, keep-out, pin edges
 setting, 16 scan chains (15 of 1,233 or 1,234 flip-flops on ``clk`` and one of 73 on ``apb_clk``),
 supplies and SLVT share.
 
+``scripts/scan_shift_sim.sh`` on the same database shifted a pseudo-random pattern through all 16
+chains at 100 MHz and got every bit back after each chain's length: 16 passed, 0 failed. It builds the
+netlist in Verilator in about six minutes.
+
 The picture (``layout.png``) is this run's detailed placement.
 
 Not run here: clock tree, routing, hold, and sign-off timing on extracted parasitics.

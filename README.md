@@ -27,7 +27,7 @@ first clock tree was tried on an earlier placement. Routing, GDS and the whole s
 | outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.4% | Run 06, 8f19afb |
 | keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, blockages on M1 to M4 | Run 06, 8f19afb |
 | pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
-| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73 | Run 06, 8f19afb |
+| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73, all 16 shifting a pattern through in `make scan-shift` | Run 06, 8f19afb |
 | SLVT share | at most 25% of cells | 1.2% | Run 06, 8f19afb |
 | routing layers | signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | open |
 | static IR drop | 3% per rail, 4 mW per SRAM | not run: needs the routed database | open |
