@@ -44,6 +44,8 @@ first clock tree was tried on an earlier placement. Routing, GDS and the whole s
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
+`make ci` from an empty build folder took 77 minutes on a clean clone of commit 10ab48a, 46 of them in
+global placement, and passed.
 
 The repository needs these installed tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys
