@@ -127,7 +127,7 @@ image: $(CHECKED_ODB)
 
 # Continuous integration: the bench, the flow through global placement, constraints and floorplan
 ci:
-	signoff run signoff/jungfrau_ce.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_ci
+	signoff run signoff/jungfrau_ce.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
 	$(MAKE) global-place
 	$(MAKE) check-constraints
 	signoff run signoff/jungfrau_ce.toml --early $(RESULTS)/3_3_place_gp.odb

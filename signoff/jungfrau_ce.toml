@@ -33,6 +33,45 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by reset_sync"
 
+# raw resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["scan_shift"]
+reason = "scan_mode routes rst_n and apb_rst_n around reset_sync to every synchronous reset, so that the tester drives the resets directly. The tester holds both inactive while it shifts, and with scan_en high each scan flip-flop takes its scan input and not its reset."
+
+# configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.config_request", "u_config_crossing.config_ack"]
+reason = "config_request and config_ack are the levels of a four-phase handshake. Each is held until the other side's answer has passed its own two-flop sync_2ff, so no edge is missed."
+
+# status handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.status_request", "u_config_crossing.status_ack"]
+reason = "status_request and status_ack are the levels of a four-phase handshake. Each is held until the other side's answer has passed its own two-flop sync_2ff, so no edge is missed."
+
+# configured flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.core_cfg_valid"]
+reason = "core_cfg_valid rises when the core takes its first configuration and falls only with the core reset. The level reaches APB through the two-flop u_configured_sync as core_configured."
+
+# configuration word
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.config_hold"]
+to = ["u_config_crossing.core_cfg_dmrs_mask", "u_config_crossing.core_cfg_pscch_len"]
+reason = "config_hold is loaded only while the handshake is idle and stays unchanged while config_request is high. The core takes it when u_config_request_sync shows the request and config_ack is still low, two core cycles after the request is first sampled, and the constraints bound the word's path to one core period."
+
+# status snapshot
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.event_snapshot"]
+to = ["u_config_crossing.status_event"]
+reason = "event_snapshot is loaded only while the handshake is idle and stays unchanged while status_request is high. APB takes it when u_status_request_sync shows the request and status_ack is still low, two APB cycles after the request is first sampled, and the constraints bound the snapshot's path to one core period."
+
 # subcarrier 3 of each FFT beat is never a DMRS position
 [[allow]]
 what = "unread_input"

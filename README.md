@@ -37,7 +37,7 @@ first clock tree was tried on an earlier placement. Routing, GDS and the whole s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants, the flow through global placement, the constraint and floorplan checks and `signoff run --early` |
+| `make ci` | the test command: the bench, coverage, mutants, the flow through global placement, the constraint and floorplan checks and `signoff run --early` |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each saved as a database under `build/jungfrau_ce/results` |
 | `make cts`, `make route`, `make signoff` | the later stages and the whole sign-off run |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the reference model |
