@@ -2,77 +2,159 @@
 
 set block [ord::get_db_block]
 
-# Tell whether a clock net reaches the clock port through buffers alone, without a clock gate
-proc ungated {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
+# Read the constraints again with the tree built, so that clocks propagate and port budgets count
+# from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Hold test mode at 0 from here on, and in the constraints written for routing. It is a static
+# pin that both sign-off modes hold constant. Left free, it is timed as a core-clock input from the
+# tree's mean arrival into the APB registers through the reset bypass, which no repair can meet.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Repair scan enable for hold only. Its setup at 1 GHz does not exist in either sign-off mode,
+# since func holds it at 0 and scan_shift times it at 100 MHz, and it made three quarters of the
+# setup misses after the tree.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# Collect the nets of the plain clk tree, below the port and through buffers only
+set tree_nets {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
+    lappend tree_nets [list $output $x $y $arrival [$inst getMaster]]
+    lappend queue $output
   }
-  return 0
+}
+puts "repair_timing: [llength $tree_nets] nets in the plain clk tree"
+
+# Pick the tree net nearest to a point among those that arrive within 80 ps before a target, or
+# else the latest one before it
+proc tree_net_before {tree_nets target pin_x pin_y} {
+  set best ""
+  set best_distance 0
+  set latest ""
+  foreach candidate $tree_nets {
+    lassign $candidate net x y arrival
+    if {$arrival > $target} {
+      continue
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 3]} {
+      set latest $candidate
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$arrival >= $target - 80 && ($best eq "" || $distance < $best_distance)} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return $latest
+  }
+  return $best
 }
 
-# Hang each SRAM clock pin on the input of the tree buffer that drives the nearest ungated
-# register, so that the macro is clocked one buffer ahead of its bank registers. The lead covers
-# the SRAM's 50 ps hold without buffers on its inputs, and the request path has setup to spare.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set buffer [$iterm getInst]
-      set input [[$buffer findITerm A] getNet]
-      if {[ungated $input]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $x $y $input]
-      }
-    }
-  }
-}
-if {[llength $leaves] == 0} {
-  error "repair_timing: no ungated tree buffer to hang the SRAM clocks on"
-}
+# Clock each SRAM from a buffer of its own, fed by a tree net that arrives, at the fast corner, the
+# lead ahead of the earliest register that drives the macro's inputs. The lead covers the SRAM's
+# 50 ps hold without buffers on its 300 inputs, and the request path has setup to spare. The buffer
+# stands beside the net's driver, so that the long wire to the macro loads only the new buffer and
+# not the tree below that net. A first guess allows 35 ps for the buffer, and the measured shortfall
+# moves the buffer to an earlier net in up to three rounds.
+set lead $::env(BANK_CLOCK_LEAD)
+set buffer_master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
+set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(BANK_MACRO)} {
     continue
   }
-  set pin [$inst findITerm $::env(BANK_CLOCK_PIN)]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set earliest ""
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] == 1} {
+      set arrival [get_property $clock_pin arrival_min_rise]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
     }
   }
-  $pin connect $best
-  puts [format "repair_timing: %s clocked from %s, %.1f um away" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  if {$earliest eq ""} {
+    error "repair_timing: no register drives [$inst getName]"
+  }
+  set index [llength $banks]
+  set buffer [odb::dbInst_create $block $buffer_master bank_clock_buffer_$index]
+  set bank_net [odb::dbNet_create $block bank_clock_$index]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm Y] connect $bank_net
+  [$inst findITerm $::env(BANK_CLOCK_PIN)] connect $bank_net
+  lappend banks [list $inst $buffer $earliest [expr {$earliest - $lead - 35}]]
 }
 
-# Read the constraints again with the tree built, so that port budgets count from the mean clock
-# arrival, then repair setup at the slow corner and hold at the fast one
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  set moved 0
+  set placed {}
+  foreach bank $banks {
+    lassign $bank inst buffer earliest target
+    set pin [$inst findITerm $::env(BANK_CLOCK_PIN)]
+    if {$round > 1} {
+      set arrival [get_property [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] arrival_min_rise]
+      set shortfall [expr {$lead - ($earliest - $arrival)}]
+      puts [format "repair_timing: round %d, %s clock at %.0f ps, %.0f ps ahead of its registers" \
+        $round [$inst getName] $arrival [expr {$earliest - $arrival}]]
+      if {$shortfall <= 0} {
+        lappend placed $bank
+        continue
+      }
+      set target [expr {$target - $shortfall - 5}]
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set candidate [tree_net_before $tree_nets $target $pin_x $pin_y]
+    if {$candidate eq ""} {
+      error "repair_timing: no clock tree net arrives $lead ps ahead of [$inst getName]"
+    }
+    lassign $candidate tree_net x y arrival
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tree_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+    lappend placed [list $inst $buffer $earliest $target]
+    puts [format "repair_timing: %s clocked through %s from %s at %.0f ps, target %.0f ps" \
+      [$inst getName] [$buffer getName] [$tree_net getName] $arrival $target]
+  }
+  set banks $placed
+  estimate_parasitics -placement
+  if {$moved == 0} {
+    break
+  }
+}
+
+# Report the lead that each SRAM got
+foreach bank $banks {
+  lassign $bank inst buffer earliest
+  set arrival [get_property [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] arrival_min_rise]
+  puts [format "repair_timing: %s clock at %.0f ps, %.0f ps ahead of its registers" \
+    [$inst getName] $arrival [expr {$earliest - $arrival}]]
+}
+
+# Repair setup at the slow corner and hold at the fast one. The hold-buffer cells, which the
+# platform bars everywhere, are freed here, because each stands for three or four plain buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing_helper
 
 # Legalize the repairs and connect their supplies
