@@ -34,7 +34,7 @@ INPUTS_cts = $(SHARED_INPUTS) flow/stages/cts.mk $(wildcard flow/cts/*.tcl) $(wi
 INPUTS_route = $(SHARED_INPUTS) flow/stages/route.mk $(wildcard flow/route/*.tcl) flow/place/connect_supplies.tcl
 TOOLS = $(shell yosys -V; openroad -version)
 
-.PHONY: all synth floorplan global-place place cts route finish signoff check-constraints check-floorplan scan-shift power-sources image ci clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route route finish signoff check-constraints check-floorplan scan-shift power-sources image ci clean FORCE
 
 all: place
 
@@ -43,6 +43,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
 
@@ -73,9 +74,14 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
 	$(ORFS) do-cts
 
-# Route globally and in detail
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
-	$(ORFS) do-route
+# Route globally, repair against its parasitics and the antenna rules, and save the database for
+# judging before the long detailed route
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
+	$(ORFS) do-5_1_grt
+
+# Route in detail and fill the rows
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, report and stream out
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
