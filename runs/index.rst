@@ -13,6 +13,8 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 04    9918150   detailed placement      -4        -0.011     n/a    n/a       n/a   18,386, 47%       r04_placement_with_booth.rst
 06    8f19afb   detailed placement      -3.6      -0.014     n/a    n/a       n/a   18,268, 46.4%     r06_placement_release.rst
 05    ad84070   clock tree              -78       n/a        -279   n/a       n/a   n/a               r05_clock_tree_trial.rst
+07    8f19afb   clock tree, no repair   -293      n/a        -219   n/a       n/a   n/a               r07_clock_tree_measurement.rst
+08    25fcc9b   global route            +0.1      0          +10    0         n/a   n/a               r08_clock_tree_and_global_route.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) is a sign-off run of the function checks and has no layout.

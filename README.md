@@ -8,15 +8,17 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 
 ![Placed layout](runs/layout.png)
 
-The block is **not signed off**. The design has been taken through placement with timing repair, and a
-first clock tree was tried on an earlier placement. Routing, GDS and the whole sign-off run are still open.
+The block is **not signed off**. The design has been taken through the clock tree and global routing with
+timing repair (Run 08). Detailed routing, GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack -3.6 ps, TNS -0.014 ns after detailed placement, placement parasitics, ideal clock | Run 06, 8f19afb |
-| hold at FF, 8 ps uncertainty | no negative slack | -279 ps after a first clock tree and 15,170 hold buffers, on Run 03's placement | Run 05, ad84070, open |
+| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack +0.1 ps after global route, flow's global-route parasitics, propagated clock; not yet on extracted parasitics | Run 08, 25fcc9b |
+| hold at FF, 8 ps uncertainty | no negative slack | +10 ps (the repair margin) after global route and 1,749 hold buffers; not yet on extracted parasitics | Run 08, 25fcc9b, open |
+| SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 41 to 71 ps for seven banks, 12 ps for bank 4, placement parasitics | Run 08, 25fcc9b, open |
+| global routing | no overflow | 0 overflow, 21% of tracks, 0 antenna violations | Run 08, 25fcc9b |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
@@ -29,7 +31,7 @@ first clock tree was tried on an earlier placement. Routing, GDS and the whole s
 | pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
 | scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73, all 16 shifting a pattern through in `make scan-shift` | Run 06, 8f19afb |
 | SLVT share | at most 25% of cells | 1.2% | Run 06, 8f19afb |
-| routing layers | signals on M1 to M7, M8 and M9 for power | set in the flow; not routed yet | open |
+| routing layers | signals on M1 to M7, M8 and M9 for power | global route on M2 to M7; detailed routing not finished | open |
 | static IR drop | 3% per rail, 4 mW per SRAM | not run: needs the routed database | open |
 | sign-off | SIGNOFF PASS | not run beyond `--only lock,design,bench,coverage,mutants` and `--early` | open |
 
