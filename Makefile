@@ -87,9 +87,13 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
-# Judge the finished block
+# Judge the finished block, then run the project's own checks on it. The checks run in turn and a
+# failed one stops none of the others, so that one run shows every result. The target fails at the
+# end if any check failed.
+FINAL_ODB = $(RESULTS)/6_final.odb
+SIGNOFF_CHECKS = signoff-run views scan-shift reset-xcheck check-floorplan clock-tree
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/jungfrau_ce.toml
+	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CHECKS) CHECKED_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(VIEWS)
 
 # Project checks. A check passes only on its own closing line, so a crash fails too.
 CHECKED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -138,6 +142,66 @@ ci:
 	$(MAKE) check-constraints
 	signoff run signoff/jungfrau_ce.toml --early $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan
+
+# Liberty of each corner, named by the platform's lists, which the ORFS make expands
+CORNERS_SIGNOFF = SS TT FF
+CORNER_LIBS_SS = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+CORNER_LIBS_TT = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+CORNER_LIBS_FF = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+
+# Report insertion delay, skew and the slew at every pin of each clock tree of CHECKED_ODB, at each
+# corner and mode, and fail where a slew is over Liberty's or the SDC's limit. CLOCK_SPEF_DIR holds
+# the corners' SPEF; without it, wires are estimated from placement. CLOCK_MAX_TRANSITION_PS=20
+# must fail.
+CLOCK_MODES = func scan_shift
+CLOCK_SPEF_DIR ?=
+CLOCK_MAX_TRANSITION_PS ?=
+CLOCK_RUNS = $(foreach corner,$(CORNERS_SIGNOFF),$(foreach mode,$(CLOCK_MODES),$(corner)-$(mode)))
+clock_corner = $(firstword $(subst -, ,$*))
+clock_mode = $(lastword $(subst -, ,$*))
+clock-tree:
+	-$(MAKE) --no-print-directory -k $(addprefix clock-tree-,$(CLOCK_RUNS))
+	@mkdir -p $(BUILD_DIR)/reports
+	@for run in $(subst -,_,$(CLOCK_RUNS)); do grep -h -E '^(corner|SS|TT|FF) ' $(LOGS)/clock_tree_$$run.log; done \
+	  | awk '$$1 != "corner" || !header++' | tee $(BUILD_DIR)/reports/clock_tree.rpt
+	@$(foreach run,$(subst -,_,$(CLOCK_RUNS)),$(call PASSED,clock_tree_$(run));)
+
+clock-tree-%: $(CHECKED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(subst -,_,$*) \
+		CLOCK_ODB=$(CHECKED_ODB) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=flow/constraints/$(clock_mode).sdc \
+		CLOCK_LIB_FILES='$(CORNER_LIBS_$(clock_corner))' CLOCK_MAX_TRANSITION_PS=$(CLOCK_MAX_TRANSITION_PS) \
+		CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/jungfrau_ce_$(clock_corner).spef)
+	@$(call PASSED,clock_tree_$(subst -,_,$*))
+
+# Write the hand-off views of the final database: LEF abstract, netlist, SPEF and SDC in one
+# session, then each corner's Liberty in a session of its own
+VIEWS = $(BUILD_DIR)/views
+views:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_layout \
+		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=layout VIEWS_CORNERS="$(CORNERS_SIGNOFF)" \
+		VIEWS_LIB_FILES='$(CORNER_LIBS_SS)' VIEWS_SDC=flow/constraints/func.sdc
+	@$(call PASSED,views_layout)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_SS \
+		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=SS VIEWS_CORNERS="$(CORNERS_SIGNOFF)" VIEWS_LIB_FILES='$(CORNER_LIBS_SS)'
+	@$(call PASSED,views_SS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_TT \
+		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=TT VIEWS_CORNERS="$(CORNERS_SIGNOFF)" VIEWS_LIB_FILES='$(CORNER_LIBS_TT)'
+	@$(call PASSED,views_TT)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_FF \
+		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=FF VIEWS_CORNERS="$(CORNERS_SIGNOFF)" VIEWS_LIB_FILES='$(CORNER_LIBS_FF)'
+	@$(call PASSED,views_FF)
+
+# Run the sign-off command, and the four-state reset simulation
+signoff-run:
+	signoff run signoff/jungfrau_ce.toml
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# The finish step writes the final database along with the GDS
+$(FINAL_ODB): $(RESULTS)/6_final.gds
+
+.PHONY: clock-tree views signoff-run reset-xcheck
 
 clean:
 	rm -rf $(BUILD_DIR)
