@@ -89,3 +89,9 @@ reason = "bits 31:30 and 63:48 of a descriptor are reserved and ignored by the i
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32 bits wide and the interface ignores the byte offset"
+
+# read-data bits that no register has
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[14]", "apb_prdata[15]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has these bits: POOL ends at bit 17, the other registers below bit 14, and ID's constant 0x4A43 in bits 31:16 is 0 here, so every read returns 0 on them"
