@@ -32,6 +32,7 @@ INPUTS_floorplan = $(SHARED_INPUTS) flow/stages/floorplan.mk $(wildcard flow/flo
 INPUTS_place = $(SHARED_INPUTS) flow/stages/place.mk flow/floorplan/pins.tcl $(wildcard flow/place/*.tcl)
 INPUTS_cts = $(SHARED_INPUTS) flow/stages/cts.mk $(wildcard flow/cts/*.tcl) $(wildcard flow/constraints/*.sdc)
 INPUTS_route = $(SHARED_INPUTS) flow/stages/route.mk $(wildcard flow/route/*.tcl) flow/place/connect_supplies.tcl
+INPUTS_eco = $(SHARED_INPUTS) $(wildcard flow/eco/*.tcl)
 TOOLS = $(shell yosys -V; openroad -version)
 
 .PHONY: all synth floorplan global-place place cts global-route route finish signoff check-constraints check-floorplan scan-shift power-sources image ci clean FORCE
@@ -80,8 +81,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
 	$(ORFS) do-5_1_grt
 
 # Route in detail and fill the rows
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Extract, and repair the last setup and hold misses on the routed database by ECO
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.hash
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT_ODB=$@.new
+	mv $@.new $@
+	$(ORFS) do-5_route.sdc
 
 # Fill, report and stream out
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
