@@ -199,9 +199,11 @@ views:
 		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=FF VIEWS_CORNERS="$(CORNERS_SIGNOFF)" VIEWS_LIB_FILES='$(CORNER_LIBS_FF)'
 	@$(call PASSED,views_FF)
 
-# Run the sign-off command, and the four-state reset simulation
+# Run the sign-off command on the flow's thread count, and the four-state reset simulation.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run signoff/jungfrau_ce.toml
+	signoff run signoff/jungfrau_ce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
