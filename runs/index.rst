@@ -15,6 +15,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 05    ad84070   clock tree              -78       n/a        -279   n/a       n/a   n/a               r05_clock_tree_trial.rst
 07    8f19afb   clock tree, no repair   -293      n/a        -219   n/a       n/a   n/a               r07_clock_tree_measurement.rst
 08    25fcc9b   global route            +0.1      0          +10    0         n/a   n/a               r08_clock_tree_and_global_route.rst
+09    5d24327   detailed route, iter. 2 n/a       n/a        n/a    n/a       4,052 n/a               r09_detailed_route.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) is a sign-off run of the function checks and has no layout.

@@ -9,7 +9,24 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 ![Placed layout](runs/layout.png)
 
 The block is **not signed off**. The design has been taken through the clock tree and global routing with
-timing repair (Run 08). Detailed routing, GDS and the whole sign-off run are still open.
+timing repair (Run 08). Detailed routing (Run 09) had reached its third iteration with 4,052 violations
+after about four hours on eight threads; the routed database, GDS and the whole sign-off run are still
+open.
+
+## RTL freeze
+
+The RTL is frozen at commit c012b4d with `LANES` = 3. That netlist gives 128,857 synthesized cells and
+130,696 placed cells (Run 06), 154,649 components with taps, clock tree and repair buffers at detailed
+routing (Run 09). The outline that the 46% utilization gives is fixed for the rest of the work: die
+300.2 um square, core 295.9 x 295.7 um (aspect ratio 1.00), utilization 46.4% at the floorplan (Run 06).
+
+These sign-off checks of the RTL's side passed on the global-routed netlist of Run 08, in a scratch copy
+of the configuration (`signoff run --only size,structure,crossings,equiv,rtl,gatesim`): size, structure
+(once the twelve `apb_prdata` bits that no register has were listed as constant outputs), equiv,
+crossings (9 of 9) and gatesim (22 of 22). The `rtl` check did not finish there: it was stopped to keep
+memory for the detailed route, and has not run on a routed netlist. No run so far calls for an RTL
+change. The size, three times the plan's 50,000 cells, is what the block costs in routing time: detailed
+routing alone takes most of a working session.
 
 ## Targets and results
 
@@ -31,7 +48,7 @@ timing repair (Run 08). Detailed routing, GDS and the whole sign-off run are sti
 | pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
 | scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73, all 16 shifting a pattern through in `make scan-shift` | Run 06, 8f19afb |
 | SLVT share | at most 25% of cells | 1.2% | Run 06, 8f19afb |
-| routing layers | signals on M1 to M7, M8 and M9 for power | global route on M2 to M7; detailed routing not finished | open |
+| routing layers | signals on M1 to M7, M8 and M9 for power | global route on M2 to M7; detailed routing on M2 to M7, 4,052 violations after iteration 2, not finished | Run 09, 5d24327, open |
 | static IR drop | 3% per rail, 4 mW per SRAM | not run: needs the routed database | open |
 | sign-off | SIGNOFF PASS | not run beyond `--only lock,design,bench,coverage,mutants` and `--early` | open |
 
@@ -41,13 +58,22 @@ timing repair (Run 08). Detailed routing, GDS and the whole sign-off run are sti
 |---|---|
 | `make ci` | the test command: the bench, coverage, mutants, the flow through global placement, the constraint and floorplan checks and `signoff run --early` |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each saved as a database under `build/jungfrau_ce/results` |
-| `make cts`, `make route`, `make signoff` | the later stages and the whole sign-off run |
+| `make cts`, `make global-route` | the clock tree with its repairs, and global routing with its repairs, each saved as a database |
+| `make route` | detailed routing and fill (`5_3_fillcell.odb`), then the ECO stage: extraction of the routed wires and a count of setup and hold misses at both corners (`logs/5_4_eco.log`); its repair path runs only with `ECO_REPAIR=1` (see below) |
+| `make finish`, `make signoff` | the final database and GDS, then the whole sign-off run and every own check; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
 `make ci` from an empty build folder took 77 minutes on a clean clone of commit 10ab48a, 46 of them in
 global placement, and passed.
+
+The ECO stage (`flow/eco/repair_routed.tcl`) repairs hold with buffers and setup by sizing, places
+only the new and resized cells, and routes again the nets whose pins changed, but only with
+`ECO_REPAIR=1`. On the platform's gcd design, with 19 hold buffers and two resized cells, its detailed
+route stopped with DRT-0206 (pins not visited on nets beside the moved cells), while a detailed route of
+the same database without the edits passed. Until that is solved the stage only measures, and the
+routed database goes on unchanged with whatever misses it counts.
 
 The repository needs these installed tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys
