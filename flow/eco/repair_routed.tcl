@@ -1,6 +1,7 @@
 # ECO stage on the routed database: extract, and count the setup and hold misses against the
 # margins. On request, repair them, place only the new and resized cells, and route again only the
-# nets whose pins changed.
+# nets whose pins changed. In every case the supplies of the fill cells, which the fill step places
+# without joining them, are joined to their nets before the database is written.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT_ODB) $::env(ECO_INPUT_SDC)
@@ -37,7 +38,8 @@ proc misses {when setup_margin hold_margin} {
 extract $::env(OBJECTS_DIR)/5_4_eco_before.spef
 lassign [misses "routed" $setup_margin $hold_margin] setup_count hold_count
 if {$setup_count == 0 && $hold_count == 0} {
-  puts "eco: nothing to repair; the routed database is written unchanged"
+  puts "eco: nothing to repair; the routed database is written with its fill cells' supplies joined"
+  global_connect
   write_db $::env(ECO_OUTPUT_ODB)
   exit
 }
@@ -46,7 +48,9 @@ if {$setup_count == 0 && $hold_count == 0} {
 # 19 hold buffers and two resized cells, its detailed route stopped with DRT-0206 (pins not
 # visited on nets next to the moved cells), so it is not yet part of the flow.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
-  puts "eco: repair not requested; the routed database is written unchanged with these misses"
+  puts "eco: repair not requested; the routed database is written with these misses, and with its fill"
+  puts "eco: cells' supplies joined"
+  global_connect
   write_db $::env(ECO_OUTPUT_ODB)
   exit
 }

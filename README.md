@@ -73,7 +73,8 @@ only the new and resized cells, and routes again the nets whose pins changed, bu
 `ECO_REPAIR=1`. On the platform's gcd design, with 19 hold buffers and two resized cells, its detailed
 route stopped with DRT-0206 (pins not visited on nets beside the moved cells), while a detailed route of
 the same database without the edits passed. Until that is solved the stage only measures, and the
-routed database goes on unchanged with whatever misses it counts.
+routed database goes on unchanged with whatever misses it counts, except that the stage joins the fill
+cells' supplies, which the fill step leaves unconnected.
 
 The repository needs these installed tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys
