@@ -1,7 +1,8 @@
 Jungfrau-CE runs
 ================
 
-Timing is setup at SS with 5% OCV and 30 ps uncertainty, from the flow's own reports. Hold, overflow and
+Timing is setup at SS with 5% OCV and 30 ps uncertainty, from the flow's own reports; from Run 09 on,
+setup and hold are sign-off's on its own extraction, and DRC is the router's violation count. Hold, overflow and
 DRC are reported once the clock tree and routing exist. Area is the standard-cell area in um2 and the
 utilization over the core, SRAMs included.
 
@@ -15,7 +16,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 05    ad84070   clock tree              -78       n/a        -279   n/a       n/a   n/a               r05_clock_tree_trial.rst
 07    8f19afb   clock tree, no repair   -293      n/a        -219   n/a       n/a   n/a               r07_clock_tree_measurement.rst
 08    25fcc9b   global route            +0.1      0          +10    0         n/a   n/a               r08_clock_tree_and_global_route.rst
-09    5d24327   detailed route, iter. 2 n/a       n/a        n/a    n/a       4,052 n/a               r09_detailed_route.rst
+09    5d24327   detailed route          +1.2      0          -8.1   n/a       0     n/a               r09_detailed_route.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) is a sign-off run of the function checks and has no layout.

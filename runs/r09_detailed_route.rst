@@ -14,6 +14,9 @@ pin acc.  14 min       n/a               n/a
 1         91 min       6,087             n/a (not tabulated here)
 2         61 min       4,052             M2 end-of-line keep-out 1,572, M3 spacing 660, M2 recheck
                                          301, M2 end-of-line 319, M2 short 173, M3 short 132
+3         25 min       121               n/a
+4         3 min        10                n/a
+5         11 s         0                 n/a
 ========= ============ ================= ===========================================================
 
 The router's memory rose to 30 GB within the first tenth of iteration 0 and peaked at 45.9 GB in
@@ -28,9 +31,71 @@ the plan's size (Run 01, Run 06), and the router's time and memory follow that c
 to the end of iteration 2 on eight threads. Eight threads are the most that fit in memory, so the
 routing alone takes most of a working session.
 
-State when these files were written: iteration 3 was running. There is no routed database yet, so no
-ECO measurement, final database, GDS, extracted timing or whole sign-off run, and the picture in
-``layout.png`` is still Run 06's placement.
+Detailed routing ended after iteration 5 with no violation, and ``check_antennas`` found 0 net and 0
+pin violations. The step took 4 h 30 min (``Elapsed time: 4:30:36``, peak memory 47.0 GB by ``time``)
+and wrote 1,305,048 um of wire on M2 to M7, nothing on M1, M8 or M9.
+
+ECO stage
+---------
+
+``flow/eco/repair_routed.tcl`` extracted the routed wires with the platform's rules (146,520 nets) and
+counted, at the 5 ps margins:
+
+.. code-block:: text
+
+   eco: routed, setup: worst slack 1.2 ps, 4 endpoints below 5 ps
+   eco: routed, hold: worst slack -9.4 ps, 37 endpoints below 5 ps
+   eco: repair not requested; the routed database is written with these misses, and with its fill
+
+The repair path was not run (see the README on its DRT-0206 trial).
+
+Sign-off on the routed database
+-------------------------------
+
+A scratch copy of the configuration pointed at ``5_3_fillcell.odb`` and ran ``signoff run --only
+timing,placement,macros,grid,routing,antenna -j 6``. Sign-off extracts the layout itself, so its
+timing is that of the final routing; the final database differs only by the joined fill supplies.
+
+=================== =================================================================================
+check               result
+=================== =================================================================================
+placement           pass, 4 of 4
+macros              pass, 7 of 7
+grid                fail, 6 of 7: "517990 supply pins are on no net of their kind": the fill cells,
+                    which the fill step places without joining their supplies. The ECO stage now joins
+                    them (commit 3755d50); not yet judged again.
+antenna             N/A, "the kit has no antenna rules"
+electrical          pass, 13 of 13
+parasitics          pass, 3 of 3
+corners             pass, 11 of 11
+slack               fail, 34 of 36: hold at FF in both modes, -8.1 ps, 10 of 39,417 endpoints
+=================== =================================================================================
+
+Worst slack by mode and corner, from sign-off's ``sta.tsv``:
+
+========== ======= ========== =========
+mode       corner  setup (ps) hold (ps)
+========== ======= ========== =========
+func       SS      +1.2       +4.3
+func       TT      +93.2      +1.9
+func       FF      +131.1     -8.1
+scan_shift SS      +536.5     +4.3
+scan_shift TT      +652.6     +1.9
+scan_shift FF      +711.8     -8.1
+========== ======= ========== =========
+
+The ten hold misses at FF: eight scan-input links, six of them from lane 0's ``second_b`` and
+``third_b`` registers to lane 2's ``product_high`` and ``product_low`` (worst -8.1 ps,
+``third_b[0][22]`` to ``product_high[3][16]``), one inside bank port 6 (-0.2 ps) and one from bank
+port 6 to the angle unit (-0.1 ps); and two descriptor inputs, ``desc_data[42]`` (-2.8 ps) and
+``desc_data[35]`` (-1.0 ps), into the descriptor queue's port register. Global routing's repair had
+left hold at its +10 ps margin on estimated wires; the extracted wires take 8 to 18 ps from it at these
+endpoints.
+
+Not run here: drc, lvs, power, ir and the function and logic checks on the final netlist, and the
+remaining timing checks (clocks, sdc, constrained, exceptions) had not reported when these files were
+written. The picture (``layout.png``) is this run's routed and filled database; at this scale the
+fill cells cover every row.
 
 Sign-off of the netlist, in parallel
 ------------------------------------

@@ -6,12 +6,11 @@ SRAM bank, and runs a pool of estimator lanes that descramble each transmitter's
 remove its timing and frequency offsets, and interpolate the channel over its subchannels. It is one flat
 ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 MHz APB clock.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The block is **not signed off**. The design has been taken through the clock tree and global routing with
-timing repair (Run 08). Detailed routing (Run 09) had reached its third iteration with 4,052 violations
-after about four hours on eight threads; the routed database, GDS and the whole sign-off run are still
-open.
+The block is **not signed off**. Run 09 routed it in detail with no violation (4 h 30 min on eight
+threads), and sign-off's timing on that routed database meets setup at every corner and misses hold at
+FF by 8.1 ps on 10 endpoints. The final database, GDS and the whole sign-off run are still open.
 
 ## RTL freeze
 
@@ -32,8 +31,8 @@ routing alone takes most of a working session.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst slack +0.1 ps after global route, flow's global-route parasitics, propagated clock; not yet on extracted parasitics | Run 08, 25fcc9b |
-| hold at FF, 8 ps uncertainty | no negative slack | +10 ps (the repair margin) after global route and 1,749 hold buffers; not yet on extracted parasitics | Run 08, 25fcc9b, open |
+| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst setup slack +1.2 ps, sign-off's extraction of the routed database; TT +93.2 ps, FF +131.1 ps | Run 09, 5d24327 |
+| hold at FF, 8 ps uncertainty | no negative slack | -8.1 ps, 10 of 39,417 endpoints (8 scan inputs, 2 descriptor inputs), sign-off's extraction of the routed database; SS +4.3 ps, TT +1.9 ps | Run 09, 5d24327, open (signoff/pending) |
 | SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 41 to 71 ps for seven banks, 12 ps for bank 4, placement parasitics | Run 08, 25fcc9b, open |
 | global routing | no overflow | 0 overflow, 21% of tracks, 0 antenna violations | Run 08, 25fcc9b |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
@@ -48,9 +47,9 @@ routing alone takes most of a working session.
 | pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
 | scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73, all 16 shifting a pattern through in `make scan-shift` | Run 06, 8f19afb |
 | SLVT share | at most 25% of cells | 1.2% | Run 06, 8f19afb |
-| routing layers | signals on M1 to M7, M8 and M9 for power | global route on M2 to M7; detailed routing on M2 to M7, 4,052 violations after iteration 2, not finished | Run 09, 5d24327, open |
+| routing layers | signals on M1 to M7, M8 and M9 for power | 1,305,048 um of signal wire on M2 to M7, none on M8 or M9; 0 router violations after 5 iterations, 0 antenna violations | Run 09, 5d24327 |
 | static IR drop | 3% per rail, 4 mW per SRAM | not run: needs the routed database | open |
-| sign-off | SIGNOFF PASS | not run beyond `--only lock,design,bench,coverage,mutants` and `--early` | open |
+| sign-off | SIGNOFF PASS | no whole run yet. Partial runs: `--only lock,design,bench,coverage,mutants` pass; netlist checks on the global-routed database pass but for `rtl`, which did not finish; on the routed database placement, macros, electrical, parasitics and corners pass, grid failed on unjoined fill supplies (since fixed, not judged again) and slack on hold | Run 09, open |
 
 ## Using the repository
 
