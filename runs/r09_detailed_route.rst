@@ -92,9 +92,24 @@ port 6 to the angle unit (-0.1 ps); and two descriptor inputs, ``desc_data[42]``
 left hold at its +10 ps margin on estimated wires; the extracted wires take 8 to 18 ps from it at these
 endpoints.
 
-Not run here: drc, lvs, power, ir and the function and logic checks on the final netlist, and the
-remaining timing checks (clocks, sdc, constrained, exceptions) had not reported when these files were
-written. The picture (``layout.png``) is this run's routed and filled database; at this scale the
+The remaining timing checks of that run: sdc (21 of 21), constrained (19 of 19) and exceptions (3 of
+3) pass; clocks fails 14 of 16 on clock slew at TT, 61.2 ps against 60 ps on 5 of 18,583 pins, worst
+``g_lane[2].u_lane/operand_symbol_first``, in both modes.
+
+Finish and the whole sign-off run
+---------------------------------
+
+``make finish`` then wrote ``6_final.odb`` and ``6_final.gds`` (finish 21 min after the ECO stage).
+The flow's own static drop analysis at SS, with its default activity (0.268 W) and its own feed points,
+read 6.06% worst on VDD and 5.92% on VSS; sign-off's ``ir`` check, at the typical corner with the
+workload's power and the bump feed points, had not reported.
+
+The whole ``signoff run --record`` on the final database was started and had not ended when these files
+were written. Its results so far: lock, design (14 of 14), size, bench (15 of 15), structure (7 of 7,
+with the 12 listed constant outputs), coverage, placement, equiv (6 of 6) and grid (7 of 7, the fill
+supplies now joined) pass; antenna, rebuilt and frozen are N/A; lvs fails 6 of 7 on ``gds/wires``: "21
+wires, vias or pins of the database are missing from the GDS", all on M2. ``make views`` wrote the LEF,
+netlist, SPEF at SS, TT and FF, both SDC files and the three Liberty views, 10 passed, 0 failed. The picture (``layout.png``) is this run's routed and filled database; at this scale the
 fill cells cover every row.
 
 Sign-off of the netlist, in parallel
