@@ -108,8 +108,14 @@ The whole ``signoff run --record`` on the final database was started and had not
 were written. Its results so far: lock, design (14 of 14), size, bench (15 of 15), structure (7 of 7,
 with the 12 listed constant outputs), coverage, placement, equiv (6 of 6) and grid (7 of 7, the fill
 supplies now joined) pass; antenna, rebuilt and frozen are N/A; lvs fails 6 of 7 on ``gds/wires``: "21
-wires, vias or pins of the database are missing from the GDS", all on M2. ``make views`` wrote the LEF,
-netlist, SPEF at SS, TT and FF, both SDC files and the three Liberty views, 10 passed, 0 failed. The picture (``layout.png``) is this run's routed and filled database; at this scale the
+wires, vias or pins of the database are missing from the GDS", all on M2; crossings passes 9 of 9.
+
+The project's own checks on the final database: ``make views`` wrote the LEF, netlist, SPEF at SS, TT
+and FF, both SDC files and the three Liberty views (10 passed, 0 failed); ``make scan-shift`` shifted a
+pattern through all 16 chains (16 passed, 0 failed); ``scripts/reset_xcheck.sh`` passed; ``make
+check-floorplan`` passed 43 of 43 on the floorplan (utilization 46.04%) and 62 of 62 on the final
+database (SLVT 1.6% of 404,299 cells, fill cells included). The clock-tree report on the final SPEF was
+still running when these files were written. The picture (``layout.png``) is this run's routed and filled database; at this scale the
 fill cells cover every row.
 
 Sign-off of the netlist, in parallel

@@ -49,7 +49,7 @@ routing alone takes most of a working session.
 | SLVT share | at most 25% of cells | 1.2% | Run 06, 8f19afb |
 | routing layers | signals on M1 to M7, M8 and M9 for power | 1,305,048 um of signal wire on M2 to M7, none on M8 or M9; 0 router violations after 5 iterations, 0 antenna violations | Run 09, 5d24327 |
 | static IR drop | 3% per rail, 4 mW per SRAM | sign-off's `ir` not reported yet; the flow's own analysis at SS with default activity (0.268 W) and its own feed points read 6.06% on VDD and 5.92% on VSS | Run 09, open |
-| sign-off | SIGNOFF PASS | no whole run has ended. On the routed database: placement, macros, electrical, parasitics, corners, sdc, constrained and exceptions pass; slack fails on hold at FF and clocks on 5 clock pins at 61.2 ps against 60 ps at TT. The whole run on the final database, not ended: lock, design, size, bench, structure, coverage, placement, equiv and grid pass, lvs fails on 21 M2 shapes missing from the GDS | Run 09, open (signoff/pending) |
+| sign-off | SIGNOFF PASS | no whole run has ended. On the routed database: placement, macros, electrical, parasitics, corners, sdc, constrained and exceptions pass; slack fails on hold at FF and clocks on 5 clock pins at 61.2 ps against 60 ps at TT. The whole run on the final database, not ended: lock, design, size, bench, structure, coverage, placement, equiv, grid and crossings pass, lvs fails on 21 M2 shapes missing from the GDS. Own checks on the final database: views, scan shift (16 of 16), reset check, floorplan targets (62 of 62) pass | Run 09, open (signoff/pending) |
 
 ## Using the repository
 
