@@ -33,7 +33,22 @@ INPUTS_place = $(SHARED_INPUTS) flow/stages/place.mk flow/floorplan/pins.tcl $(w
 INPUTS_cts = $(SHARED_INPUTS) flow/stages/cts.mk $(wildcard flow/cts/*.tcl) $(wildcard flow/constraints/*.sdc)
 INPUTS_route = $(SHARED_INPUTS) flow/stages/route.mk $(wildcard flow/route/*.tcl) flow/place/connect_supplies.tcl
 INPUTS_eco = $(SHARED_INPUTS) $(wildcard flow/eco/*.tcl)
+INPUTS_gds = scripts/def_wire_ends.py
 TOOLS = $(shell yosys -V; openroad -version)
+
+# From the ECO stage on, the RVT and SRAM flavours are read too: the ECO swaps cells between
+# flavours, which share footprints and pins (flow/eco/repair_routed.tcl). The stages before it map
+# to LVT and SLVT alone (flow/config.mk). The platform's Vt list knows no SRAM flavour, so its
+# Liberty, LEF and GDS files are named here.
+PLATFORM_HOME = $(FLOW_HOME)/platforms/asap7
+sram_vt_libs = $(addprefix $(PLATFORM_HOME)/lib/NLDM/asap7sc7p5t_,AO_SRAM_$(1)_nldm_211120.lib.gz \
+	INVBUF_SRAM_$(1)_nldm_220122.lib.gz OA_SRAM_$(1)_nldm_211120.lib.gz SEQ_SRAM_$(1)_nldm_220123.lib \
+	SIMPLE_SRAM_$(1)_nldm_211120.lib.gz)
+FINAL_VT = ASAP7_USE_VT="LVT SLVT RVT" \
+	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call sram_vt_libs,SS)' \
+	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call sram_vt_libs,FF)' \
+	ADDITIONAL_GDS=$(PLATFORM_HOME)/gds/asap7sc7p5t_28_SRAM_220121a.gds \
+	ECO_TWIN_LEFS=$(PLATFORM_HOME)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
 
 .PHONY: all synth floorplan global-place place cts global-route route finish signoff check-constraints check-floorplan scan-shift power-sources image ci clean FORCE
 
@@ -86,14 +101,23 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # Extract, and repair the last setup and hold misses on the routed database by ECO
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.hash
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT_ODB=$@.new
 	mv $@.new $@
 	$(ORFS) do-5_route.sdc
 
-# Fill, report and stream out
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+# Fill and report; the finish step writes the final database and its DEF
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) $(FINAL_VT) do-finish
+
+# Stream out. Before streaming, each wire end that the router gave its own extension is made a path
+# of its own in the DEF, so that the GDS holds the database's metal (scripts/def_wire_ends.py; a
+# second pass splits nothing). The stream reads the DEF from the results folder, where the LEF paths
+# of the platform's layer file hold.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(STAMPS)/gds.hash
+	python3 scripts/def_wire_ends.py $(RESULTS)/6_final.def $(RESULTS)/6_final.def.new
+	mv $(RESULTS)/6_final.def.new $(RESULTS)/6_final.def
+	$(ORFS) $(FINAL_VT) do-gds
 
 # Judge the finished block, then run the project's own checks on it. The checks run in turn and a
 # failed one stops none of the others, so that one run shows every result. The target fails at the
@@ -153,9 +177,9 @@ ci:
 
 # Liberty of each corner, named by the platform's lists, which the ORFS make expands
 CORNERS_SIGNOFF = SS TT FF
-CORNER_LIBS_SS = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
-CORNER_LIBS_TT = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
-CORNER_LIBS_FF = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+CORNER_LIBS_SS = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call sram_vt_libs,SS)
+CORNER_LIBS_TT = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call sram_vt_libs,TT)
+CORNER_LIBS_FF = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call sram_vt_libs,FF)
 
 # Report insertion delay, skew and the slew at every pin of each clock tree of CHECKED_ODB, at each
 # corner and mode, and fail where a slew is over Liberty's or the SDC's limit. CLOCK_SPEF_DIR holds
@@ -164,6 +188,8 @@ CORNER_LIBS_FF = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 CLOCK_MODES = func scan_shift
 CLOCK_SPEF_DIR ?=
 CLOCK_MAX_TRANSITION_PS ?=
+# Each SRAM's clock leads its bank's registers by at least this at FF (design review R10)
+CLOCK_SRAM_LEAD_PS ?= 30
 CLOCK_RUNS = $(foreach corner,$(CORNERS_SIGNOFF),$(foreach mode,$(CLOCK_MODES),$(corner)-$(mode)))
 clock_corner = $(firstword $(subst -, ,$*))
 clock_mode = $(lastword $(subst -, ,$*))
@@ -175,27 +201,28 @@ clock-tree:
 	@$(foreach run,$(subst -,_,$(CLOCK_RUNS)),$(call PASSED,clock_tree_$(run));)
 
 clock-tree-%: $(CHECKED_ODB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(subst -,_,$*) \
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(subst -,_,$*) \
 		CLOCK_ODB=$(CHECKED_ODB) CLOCK_CORNER=$(clock_corner) CLOCK_SDC=flow/constraints/$(clock_mode).sdc \
 		CLOCK_LIB_FILES='$(CORNER_LIBS_$(clock_corner))' CLOCK_MAX_TRANSITION_PS=$(CLOCK_MAX_TRANSITION_PS) \
-		CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/jungfrau_ce_$(clock_corner).spef)
+		CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/jungfrau_ce_$(clock_corner).spef) \
+		CLOCK_SRAM_LEAD_PS=$(if $(filter FF,$(clock_corner)),$(CLOCK_SRAM_LEAD_PS))
 	@$(call PASSED,clock_tree_$(subst -,_,$*))
 
 # Write the hand-off views of the final database: LEF abstract, netlist, SPEF and SDC in one
 # session, then each corner's Liberty in a session of its own
 VIEWS = $(BUILD_DIR)/views
 views:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_layout \
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_layout \
 		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=layout VIEWS_CORNERS="$(CORNERS_SIGNOFF)" \
 		VIEWS_LIB_FILES='$(CORNER_LIBS_SS)' VIEWS_SDC=flow/constraints/func.sdc
 	@$(call PASSED,views_layout)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_SS \
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_SS \
 		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=SS VIEWS_CORNERS="$(CORNERS_SIGNOFF)" VIEWS_LIB_FILES='$(CORNER_LIBS_SS)'
 	@$(call PASSED,views_SS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_TT \
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_TT \
 		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=TT VIEWS_CORNERS="$(CORNERS_SIGNOFF)" VIEWS_LIB_FILES='$(CORNER_LIBS_TT)'
 	@$(call PASSED,views_TT)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_FF \
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_FF \
 		VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_PART=FF VIEWS_CORNERS="$(CORNERS_SIGNOFF)" VIEWS_LIB_FILES='$(CORNER_LIBS_FF)'
 	@$(call PASSED,views_FF)
 
@@ -208,8 +235,8 @@ signoff-run:
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
-# The finish step writes the final database along with the GDS
-$(FINAL_ODB): $(RESULTS)/6_final.gds
+# The finish step writes the final database along with the DEF
+$(FINAL_ODB): $(RESULTS)/6_final.def
 
 .PHONY: clock-tree views signoff-run reset-xcheck
 

@@ -39,6 +39,10 @@ foreach file [list $::env(CLOCK_ODB) $::env(CLOCK_SDC) {*}$::env(CLOCK_LIB_FILES
     stop "cannot read $file"
   }
 }
+set lead_limit [expr {[info exists ::env(CLOCK_SRAM_LEAD_PS)] ? $::env(CLOCK_SRAM_LEAD_PS) : ""}]
+if {$lead_limit ne "" && ![string is double -strict $lead_limit]} {
+  stop "CLOCK_SRAM_LEAD_PS is not a number: $lead_limit"
+}
 set corner $::env(CLOCK_CORNER)
 set mode [file rootname [file tail $::env(CLOCK_SDC)]]
 
@@ -275,6 +279,7 @@ dict for {clock_name tree} $trees {
   # the nominal delay, counted from the source edge that reaches the active edge
   set arrivals {}
   set sram_arrivals {}
+  set sink_arrivals {}
   set missing {}
   dict for {pin edge} $sinks {
     set source_edge [expr {[dict get $inverted $pin] ? ($edge eq "rise" ? "fall" : "rise") : $edge}]
@@ -289,9 +294,58 @@ dict for {clock_name tree} $trees {
     if {[dict get $kinds $pin] eq "macro"} {
       lappend sram_arrivals $arrival
     }
+    dict set sink_arrivals [get_full_name $pin] [list [dict get $kinds $pin] $arrival]
   }
   result "$clock_name arrival" [expr {[llength $arrivals] > 0 && ![llength $missing]}] \
     [expr {[llength $missing] ? "[llength $missing] sinks without a clock arrival, such as [lrange $missing 0 4]" : "[llength $arrivals] sinks timed"}]
+
+  # SRAM clock lead (design review R10): each SRAM's clock arrival against the earliest register of
+  # its bank, the registers whose names start with the SRAM's first name component (g_bank[N])
+  set leads {}
+  dict for {name item} $sink_arrivals {
+    lassign $item kind arrival
+    if {$kind ne "macro"} {
+      continue
+    }
+    set bank [lindex [split $name /] 0]
+    set bank [string range $bank 0 [expr {[string first . $bank] - 1}]]
+    set earliest ""
+    dict for {other other_item} $sink_arrivals {
+      lassign $other_item other_kind other_arrival
+      if {$other_kind eq "register" && [string first "$bank." $other] == 0
+          && ($earliest eq "" || $other_arrival < $earliest)} {
+        set earliest $other_arrival
+      }
+    }
+    if {$earliest eq ""} {
+      lappend leads [list $bank "" $arrival ""]
+    } else {
+      lappend leads [list $bank [expr {$earliest - $arrival}] $arrival $earliest]
+    }
+  }
+  foreach item [lsort -index 0 -dictionary $leads] {
+    lassign $item bank lead arrival earliest
+    if {$lead eq ""} {
+      puts [format "  lead: %-10s SRAM at %.1f ps, no register of the bank found" $bank $arrival]
+    } else {
+      puts [format "  lead: %-10s SRAM at %.1f ps, earliest bank register at %.1f ps, lead %.1f ps" \
+        $bank $arrival $earliest $lead]
+    }
+  }
+  if {$lead_limit ne "" && [llength $leads]} {
+    set bad {}
+    foreach item $leads {
+      lassign $item bank lead
+      if {$lead eq "" || $lead < $lead_limit} {
+        lappend bad $bank
+      }
+    }
+    set least [tcl::mathfunc::min {*}[lmap item $leads {expr {[lindex $item 1] eq "" ? -1e9 : [lindex $item 1]}}]]
+    result "$clock_name SRAM lead" [expr {![llength $bad]}] \
+      [format "%d of %d SRAMs lead their bank's registers by at least %s ps; least %.1f ps%s" \
+        [expr {[llength $leads] - [llength $bad]}] [llength $leads] $lead_limit $least \
+        [expr {[llength $bad] ? ", short: [join $bad {, }]" : ""}]]
+  }
 
   # Hold every pin of the tree to its tightest limit
   set clock_limit ""

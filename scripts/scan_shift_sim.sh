@@ -21,7 +21,7 @@ trap 'fail "command failed at line $LINENO"' ERR
 
 # Check the inputs
 libraries=()
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT SRAM; do
   libraries+=(
     "$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
     "$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
@@ -62,7 +62,7 @@ yosys -q -l "$out/cells.log" -p "$script write_verilog -noattr $out/cells.v" > /
   || fail "yosys stopped, see $out/cells.log"
 
 # Model each clock gate from one template
-gates=$(grep -ho 'cell (ICG[A-Za-z0-9_]*)' "$lib_dir"/asap7sc7p5t_SEQ_{LVT,SLVT}_SS_nldm_220123.lib | sed 's/cell (\(.*\))/\1/')
+gates=$(grep -ho 'cell (ICG[A-Za-z0-9_]*)' "$lib_dir"/asap7sc7p5t_SEQ_{LVT,SLVT,RVT,SRAM}_SS_nldm_220123.lib | sed 's/cell (\(.*\))/\1/')
 [[ -n $gates ]] || fail "no ICG cell in the Liberty files"
 for gate in $gates; do
   sed "s/\bICG_CELL\b/$gate/" tests/scan_shift/icg_cell.sv
