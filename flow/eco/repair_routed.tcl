@@ -134,31 +134,51 @@ dict for {inst pins} $drivers {
 set hold_swaps 0
 proc is_clock_net {pin} {
   set net [get_nets -quiet -of_objects $pin]
-  expr {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}
+  if {$net eq ""} {
+    return 0
+  }
+  set db_net [sta::sta_to_db_net $net]
+  expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}
 }
 proc hold_slack {endpoint} {
   expr {[[lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack] * 1e12}
+}
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
 }
 for {set round 1} {$round <= 4 && $hold_count > 0} {incr round} {
   # Read every missing path first: a path object does not outlive the next timing update
   set work {}
   foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 1e-3}] \
       -group_path_count 1000 -endpoint_path_count 1] {
-    # The data path's cells only: the clock tree, the start point and the end are left alone
+    # The data path's cells only. A path from a register runs from its end back through the
+    # launching clock tree to the clock's port; the data path begins at the first register or SRAM
+    # output in launch order. A path from a data input port begins there.
     set pins [[$path_end path] pins]
-    set start [get_cells -quiet -of_objects [lindex $pins end]]
+    set first [lindex $pins end]
+    set in_data [expr {[$first is_top_level_port] && [get_full_name $first] ni $clock_sources}]
+    set start ""
     set cells {}
-    foreach pin [lreverse [lrange $pins 1 end-1]] {
-      if {[get_property $pin direction] ne "output" || [is_clock_net $pin]} {
+    foreach pin [lreverse [lrange $pins 1 end]] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      if {$cell ne $start && ![regexp {^(SDF|DFF|ICG|fakeram)} [get_property $cell ref_name]]} {
+      set ref [get_property $cell ref_name]
+      if {!$in_data} {
+        if {[regexp {^(SDF|DFF|fakeram)} $ref]} {
+          set start $cell
+          set in_data 1
+        }
+      } elseif {![regexp {^(SDF|DFF|ICG|fakeram)} $ref] && ![is_clock_net $pin]} {
         lappend cells [get_full_name $cell]
       }
     }
     # Hold buffers first, since they drive this path alone, then the rest of the data path, and
-    # last the launching flip-flop, whose other paths the setup guard of try_swap watches
+    # last the launching scan flip-flop, whose other paths the setup guard of try_swap watches
     set cells [concat [lsearch -all -inline -regexp $cells {hold}] [lsearch -all -inline -not -regexp $cells {hold}]]
     if {$start ne "" && [regexp {^SDF} [get_property $start ref_name]]} {
       lappend cells [get_full_name $start]
