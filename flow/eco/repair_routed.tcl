@@ -1,5 +1,6 @@
-# ECO stage on the routed database: extract, and count the setup and hold misses against the
-# margins. On request, repair them, place only the new and resized cells, and route again only the
+# ECO stage on the routed database: read the routed wires' parasitics, which
+# flow/eco/extract_routed.tcl extracts in a session of its own, and count the setup and hold misses
+# against the margins. On request, repair them, place only the new and resized cells, and route again only the
 # nets whose pins changed. In every case the supplies of the fill cells, which the fill step places
 # without joining them, are joined to their nets before the database is written.
 
@@ -13,13 +14,19 @@ set block [ord::get_db_block]
 set setup_margin 5
 set hold_margin 5
 
-# Extract the routed wires with the platform's rules and time both corners on them
+# Extraction drops the router's patch wires from the database (235,043 on Run 09, whose final
+# database then had none), so this session only reads the SPEF that a session of its own wrote from
+# the same database. The repair path below writes its database before it extracts again.
 define_process_corner -ext_model_index 0 X
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
 }
+if {![info exists ::env(ECO_SPEF)] || ![file readable $::env(ECO_SPEF)]} {
+  error "eco: ECO_SPEF names no readable SPEF of the routed database"
+}
+read_spef $::env(ECO_SPEF)
 
 # Count the endpoints below a slack at each corner, and print the worst slack
 proc misses {when setup_margin hold_margin} {
@@ -35,7 +42,6 @@ proc misses {when setup_margin hold_margin} {
   return $counts
 }
 
-extract $::env(OBJECTS_DIR)/5_4_eco_before.spef
 lassign [misses "routed" $setup_margin $hold_margin] setup_count hold_count
 
 # Vt swaps. Every Vt flavour of an ASAP7 cell has the same footprint and the same pin shapes, so a
@@ -303,6 +309,6 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
+write_db $::env(ECO_OUTPUT_ODB)
 extract $::env(OBJECTS_DIR)/5_4_eco_after.spef
 misses "after the ECO" $setup_margin $hold_margin
-write_db $::env(ECO_OUTPUT_ODB)
