@@ -2,11 +2,16 @@
 """Rewrite a DEF's routed nets so that a stream-out draws the same metal as the database.
 
 OpenROAD stores each segment of a routed wire as its own rectangle, extended by half the wire's
-width at both ends unless a point gives its own extension. The detailed router ends some wires with
+width at both ends unless a point gives its own extension. A path of several segments can end with
 a short last segment whose end point has an extension of 0, such as '( 118560 * ) ( 118557 * 0 )'.
 The database then holds the half-width extension beyond the point before it, while a DEF reader
 draws the whole statement as one path and ends it at the last point. On Run 09, sign-off's lvs check
 found 21 such ends missing from the GDS.
+
+Such merged paths came from the ECO stage's extraction, which rewrote the routed wires (and
+dropped the router's patches) before the database was written; since the stage extracts in a
+session of its own, the router's database goes to the DEF with one path per segment, and on Run 09's
+routed database this script splits nothing. It stays in the stream-out as a guard.
 
 This script splits a path before a last point that has its own extension, and after the first
 segment when the first point has one, so that each such segment is a path of its own:
