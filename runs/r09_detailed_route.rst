@@ -118,6 +118,68 @@ database (SLVT 1.6% of 404,299 cells, fill cells included). The clock-tree repor
 still running when these files were written. The picture (``layout.png``) is this run's routed and filled database; at this scale the
 fill cells cover every row.
 
+The whole sign-off run
+----------------------
+
+``make signoff-run SIGNOFF_ARGS=--record`` on the final database and GDS of commit cc0347d (started
+again in a later session, eight jobs) ended after 2 h 3 min with SIGNOFF FAIL: 22 checks passed,
+routing, ir, drc and record failed, and lvs, slack and clocks stayed open under their pending rows.
+
+=========== ========================================================================================
+check       result
+=========== ========================================================================================
+lock        pass, 2 of 2
+size        pass, 2 of 2
+design      pass, 14 of 14
+bench       pass, 15 of 15
+structure   pass, 7 of 7
+coverage    pass, 3 of 3
+placement   pass, 4 of 4
+equiv       pass, 6 of 6, compared with scan_en = 0 and scan_mode = 0
+mutants     pass, 2 of 2 (the four survivors of Run 02 remain)
+crossings   pass, 9 of 9
+gatesim     pass, 22 of 22
+rtl         pass, 7 of 7
+grid        pass, 7 of 7
+macros      pass, 7 of 7
+power       pass, 4 of 4; 84.5 mW
+electrical  pass, 13 of 13
+parasitics  pass, 3 of 3
+corners     pass, 11 of 11
+sdc         pass, 21 of 21
+constrained pass, 19 of 19
+exceptions  pass, 3 of 3
+goals       pass, 1 of 1
+lvs         open, 6 of 7: the 21 M2 wire ends missing from the GDS (pending row)
+slack       open, 34 of 36: hold at FF in both modes, -8.1 ps on 10 of 39,417 endpoints (pending rows)
+clocks      open, 14 of 16: slew at TT, 61.2 ps against 60 ps on 5 of 18,583 pins (pending rows)
+ir          fail, 1 of 2: VDD drop 4.65% (32.5 mV) against 3%, worst at bank 0's SRAM (18.8, 44.1 um);
+            VSS passes. Static, at the 36 VDD and 30 VSS bump points of ``power.sources``
+drc         fail, 2 of 9 (193 of the die's 961 windows): ``gds/wires`` (the 21 wire ends), V1.M2.EN.2
+            54,636, M3.S.6 4,136, M2.S.6 776, V1.S.3 24, M4.S.2 2, M2.S.2 1; 85,421 more markers
+            in 17 rules that stock blocks break too, not judged
+routing     fail, 5 of 22: corner spacing on M2 (1,495), M3 (9,562), M4 (1,601), M5 (65) and M6
+            (2), end-of-line keep-out on M2 to M4 (36), end-of-line spacing and metal spacing (21),
+            and 5 more items; sign-off notes that no wire has a patch
+record      fail: it wrote 14 figures to ``runs/signoff.csv`` and found the pending row ``record``
+            with nothing under it
+rebuilt, frozen, antenna, levels, faults: N/A
+=========== ========================================================================================
+
+Diagnosis of drc and routing. All 300 sampled V1.M2.EN.2 markers lie on V1 cuts whose only M2 is
+the 28 by 18 nm pad of a via, mostly a V1 and V2 stacked at one point: the pad reaches exactly 5 nm
+past the cut, and the deck wants more. The M2.S.6, M3.S.6 and V1.S.3 markers sampled lie between the
+pads of neighbouring stacked vias. The router had drawn patch wires there: the detailed-routed
+database (``5_3_fillcell.odb``) holds 235,043 of them, and the final database none. The ECO stage's
+extraction (``extract_parasitics``) drops them from the database it works on, and the stage then
+wrote that database. The same extraction merged segments into paths, which is where the 21 wire ends
+that the GDS lacked came from. Both are mended in the flow of Run 10: the stage extracts in a session
+of its own, and the stream-out splits such wire ends (commits 3b17d6e and d5b5a1e).
+
+The ir miss is the grid's: the flow's own analysis had read about 6% on both rails. It needs a
+denser grid near the SRAMs or more feed points, which changes the floorplan stage and every stage
+after it.
+
 Sign-off of the netlist, in parallel
 ------------------------------------
 
