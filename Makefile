@@ -39,7 +39,8 @@ TOOLS = $(shell yosys -V; openroad -version)
 # From the ECO stage on, the RVT and SRAM flavours are read too: the ECO swaps cells between
 # flavours, which share footprints and pins (flow/eco/repair_routed.tcl). The stages before it map
 # to LVT and SLVT alone (flow/config.mk). The platform's Vt list knows no SRAM flavour, so its
-# Liberty, LEF and GDS files are named here.
+# Liberty, LEF and GDS files are named here. The stream-out needs the LEF of every flavour: without
+# it, KLayout places a mirrored cell by its GDS outline, which is taller than its LEF site.
 PLATFORM_HOME = $(FLOW_HOME)/platforms/asap7
 sram_vt_libs = $(addprefix $(PLATFORM_HOME)/lib/NLDM/asap7sc7p5t_,AO_SRAM_$(1)_nldm_211120.lib.gz \
 	INVBUF_SRAM_$(1)_nldm_220122.lib.gz OA_SRAM_$(1)_nldm_211120.lib.gz SEQ_SRAM_$(1)_nldm_220123.lib \
@@ -48,6 +49,8 @@ FINAL_VT = ASAP7_USE_VT="LVT SLVT RVT" \
 	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call sram_vt_libs,SS)' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call sram_vt_libs,FF)' \
 	ADDITIONAL_GDS=$(PLATFORM_HOME)/gds/asap7sc7p5t_28_SRAM_220121a.gds \
+	ADDITIONAL_LEFS='$(addprefix $(PLATFORM_HOME)/lef/,fakeram7_256x256.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+		asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef)' \
 	ECO_TWIN_LEFS=$(PLATFORM_HOME)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
 
 .PHONY: all synth floorplan global-place place cts global-route route finish signoff check-constraints check-floorplan scan-shift power-sources image ci clean FORCE
