@@ -45,10 +45,13 @@ R9   moderate  A configuration written at symbol 3 splits a   The configuration 
                slot between two layouts.                      takes effect at a slot mark. Each half keeps
                                                               its own.
 R10  moderate  A 30 ps macro clock lead at SS shrinks to      The lead is at least 30 ps at FF.            hold report at FF on the macro
-               17 ps at FF, and the SRAM's 50 ps hold fails                                                pins after the clock tree.
-               on up to 2,128 inputs.                                                                      Open: the first tree (Run 05)
-                                                                                                           left -236 ps on bank 4's
-                                                                                                           write-data pins
+               17 ps at FF, and the SRAM's 50 ps hold fails                                                pins after the clock tree, and
+               on up to 2,128 inputs.                                                                      ``make clock-tree`` at FF (its
+                                                                                                           SRAM lead item). Open: Run 10
+                                                                                                           reads 23.5 ps for bank 0, 29.0
+                                                                                                           ps for bank 2 and 44 to 78 ps
+                                                                                                           for the rest; sign-off's hold
+                                                                                                           at FF misses at no SRAM pin
 R11  moderate  Throughput quoted without the 18% allowance    Estimation in units of 864 cycles. Three     ``workload``, its
                leaves 2.4% margin for three lanes.            lanes accepted only below 14,000 measured.   ``FIGURE estimate_cycles``
 R12  moderate  B3 at x = 217 ends outside a 250 um core.      Macro positions come from the LEF width and  the flow's floorplan check and

@@ -17,6 +17,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 07    8f19afb   clock tree, no repair   -293      n/a        -219   n/a       n/a   n/a               r07_clock_tree_measurement.rst
 08    25fcc9b   global route            +0.1      0          +10    0         n/a   n/a               r08_clock_tree_and_global_route.rst
 09    5d24327   detailed route          +1.2      0          -8.1   n/a       0     n/a               r09_detailed_route.rst
+10    d5b5a1e   ECO, finish, sign-off   +1.2      0          -1.0   n/a       0     n/a               r10_eco_vt_swaps.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) is a sign-off run of the function checks and has no layout.

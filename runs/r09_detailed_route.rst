@@ -163,7 +163,7 @@ routing     fail, 5 of 22: corner spacing on M2 (1,495), M3 (9,562), M4 (1,601),
             and 5 more items; sign-off notes that no wire has a patch
 record      fail: it wrote 14 figures to ``runs/signoff.csv`` and found the pending row ``record``
             with nothing under it
-rebuilt, frozen, antenna, levels, faults: N/A
+N/A         rebuilt, frozen, antenna, levels and faults
 =========== ========================================================================================
 
 Diagnosis of drc and routing. All 300 sampled V1.M2.EN.2 markers lie on V1 cuts whose only M2 is
