@@ -132,11 +132,14 @@ scan_shift TT      +652.6     +10.3
 scan_shift FF      +711.8     -1.0
 ========== ======= ========== =========
 
-The hold miss. The ECO stage read ``desc_data[35]`` above its 5 ps margin, so it left the path alone.
-A likely cause, not yet checked against the two timers' reports: the stage times the SDC that the
-flow wrote at global route, whose port budgets count from a reference register chosen when the tree
-was built, while sign-off reads the mode SDC and counts them from the mean arrival of the routed tree
-at each corner. The next step is to let the stage read the mode SDC as sign-off does and compare.
+The hold miss. The ECO stage read ``desc_data[35]`` at +6.3 ps, above its 5 ps margin, so it left
+the path alone. Two probes on the ECO's output with the stage's own SPEF, one with the SDC that the
+flow wrote at global route and one with the mode SDC read as sign-off reads it, gave +6.3 and
++5.9 ps, so the constraints are not the cause. Sign-off's report of the path (``hold.rpt`` at FF)
+differs in the capturing clock: the register's clock pin at 300.4 ps against 290.3 ps in the
+stage, on the long ``clk_regs`` branch with its delay buffers, while launch and data differ by 2 to
+3 ps. The stage extracts once with the platform's typical rules; sign-off extracts each corner with
+its own (``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``). The next ECO round is to read those.
 
 The misplaced cells. The four cells that the ECO gave the SRAM Vt are mirrored (MX). The stream-out
 read the LEF of the L, SL and R flavours but not the SRAM-Vt one, which the platform's Vt list does
