@@ -11,8 +11,9 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 The block is **not signed off**. Run 10 kept Run 09's placement and routing, repaired hold and clock
 slew by Vt swaps in the ECO stage, and went through a whole sign-off run: 23 checks pass, and the
 misses are hold at FF (-1.0 ps on one descriptor input), clock slew at TT (60.6 ps against 60 ps on
-five pins), the VDD drop (4.65% against 3%), and four cells that the stream-out misplaced, which fail
-lvs and drc until the GDS is streamed with the Makefile of commit 17d8443.
+five pins) and the VDD drop (4.65% against 3%). Four cells that the first stream-out misplaced failed
+lvs and drc in that run; the GDS streamed again with the Makefile of commit 17d8443 passes both in a
+scratch run (`--only lvs,drc`).
 
 ## RTL freeze
 
