@@ -28,7 +28,7 @@ R4   serious   Lanes planned at 7,000 cells cannot hold their Multipliers shared
                multipliers. Four lanes would far exceed       lane, descrambling as sign change and swap,  runs/, ``LANES`` decision
                50,000 placed cells.                           lane planned at 10,500 cells, ``LANES`` set
                                                               from the first synthesis.
-R5   serious   CORDIC at four iterations a cycle needs about  Three iterations a cycle in the plan. Built   offset-loop assertion in the
+R5   serious   CORDIC at four iterations a cycle needs about  Three iterations a cycle in the plan. Built  offset-loop assertion in the
                1,100 ps against 840 ps available.             with two a cycle, eight stages, since three  angle unit (every bench run),
                                                               missed by about 200 ps in a unit trial. The  placed timing at SS
                                                               offset loop is 17 cycles.

@@ -5,21 +5,21 @@ The first full RTL (commit 1ef0362, ``LANES`` = 4) was synthesized with the flow
 (``make synth``, LVT, hierarchical, the platform's adder map, CORNER WC). The count is before scan
 replacement and before any placement buffers.
 
-=================== ====== ========= ============= ==============
-unit                copies cells     planned cells cells a copy
-=================== ====== ========= ============= ==============
-``estimator_lane``  4      93,043    10,500 each   about 23,300
-``angle_unit``      1      14,041    3,000         14,041
-``bank_crossbar``   1      8,756     5,500         8,756
-``bank_port``       8      8,585     3,500 in all  about 1,070
-``dmrs_extractor``  1      3,333     2,000         3,333
-``estimate_output`` 1      2,076     1,500         2,076
-``lane_scheduler``  1      1,973     2,000         1,973
-``descriptor_queue`` 1     1,658     1,500         1,658
-registers, crossing 1      568       1,500         568
+==================== ====== ========= ============= ==============
+unit                 copies cells     planned cells cells a copy
+==================== ====== ========= ============= ==============
+``estimator_lane``   4      93,043    10,500 each   about 23,300
+``angle_unit``       1      14,041    3,000         14,041
+``bank_crossbar``    1      8,756     5,500         8,756
+``bank_port``        8      8,585     3,500 in all  about 1,070
+``dmrs_extractor``   1      3,333     2,000         3,333
+``estimate_output``  1      2,076     1,500         2,076
+``lane_scheduler``   1      1,973     2,000         1,973
+``descriptor_queue`` 1      1,658     1,500         1,658
+registers, crossing  1      568       1,500         568
 and resets
-total                      143,578   about 63,000
-=================== ====== ========= ============= ==============
+total                       143,578   about 63,000
+==================== ====== ========= ============= ==============
 
 ``1_2_yosys.v`` holds 21,718 flip-flops. The standard-cell area is 17,467 um2 of the 39,811 um2
 that the report gives, the rest being the eight SRAMs.
