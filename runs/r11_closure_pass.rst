@@ -159,14 +159,22 @@ four threads                          13 min 11 s    15.6 GB
 four threads, ``MALLOC_ARENA_MAX=2``  15 min 10 s    15.6 GB
 ===================================== ============== ==================
 
-The memory follows the routing that the router accumulates, not its threads or the allocator's
-arenas, so the thread count cannot bring the stage under the machine's memory. It stays at eight
-threads. What the router holds grows with the shapes and the violations that it carries: Run 09 had
-47,320 violations after iteration 0, three quarters of them on M2 at pins, and Run 10's final
-database holds 11,113 hold buffers among its 145,304 logic cells. The balanced tree is the
-lever this pass has on that count, with the smaller hold margin at global route. Whether the stage
-fits the machine without a swap file is not known until it runs; that is the first risk of the next
-stretch.
+The thread count barely moves the memory. The detailed router's source (the OpenROAD detailed
+router, its optimization flow for one iteration; read in the public repository, not in the build on
+this machine) explains why: an iteration cuts the die into route boxes of 7 x 7 gcells, groups them
+into four checkerboard sets and splits each set into batches; the workers of a batch route in
+parallel, each freeing its search grid when it finishes, and each keeps its routed result until the
+whole batch is written back into the design. The memory held at once is therefore set by the number
+of route boxes in a batch and by what each result holds, not by the threads that work through
+them. At 526 x 526 gcells of 0.57 um this block has 76 x 76 = 5,776 route boxes, and Run 09's
+memory rose within the first fifth of iteration 0 (17.6 GB at 10%, 32.3 GB at 20%) and then stayed
+nearly flat until 60%, as a first large batch would make it. The batch size is not a setting of the
+``detailed_route`` command in this build. What is left to the flow is what each result holds: the
+shapes and the violations in it. Run 09 had 47,320 violations after iteration 0, three quarters of
+them on M2 at pins, and Run 10's final database holds 11,113 hold buffers among its 145,304 logic
+cells, against 2,593 in Run 11 before detailed routing (957 from the tree stage's repair and
+1,636 from global route's, below). The stage stays at
+eight threads; whether it fits the machine without a swap file is measured by this run.
 
 Global routing
 --------------
@@ -182,10 +190,41 @@ routing itself used 20.9% of the tracks with no overflow, 1,531,584 um of wire, 
 The run was stopped there. A 15 ps hold margin had been chosen while the ECO stage still read the
 ports against global route's reference pins; now that it reads them as sign-off does, the
 extraction study's model needs 10 ps, and every buffer that the larger margin adds is one more that
-detailed routing carries. Global routing was started again with a 10 ps hold margin. Its setup
-repair again met 10 ps (+10.0 ps), and its hold repair found 1,469 endpoints under the margin instead
-of 4,642; it was in that repair (569 buffers after 400 iterations) at the end of the session, and the
-stop ended it, so the next stretch runs global routing again.
+detailed routing carries. Global routing was started again with a 10 ps hold margin; that session's
+stop ended it in its hold repair (569 buffers after 400 iterations).
+
+The next session ran global routing a third time from the same ``4_cts.odb`` under the same inputs
+(``make global-route``, eight threads, 64 min 52 s, peak 4.8 GB). Routing and the setup repair
+repeated the second run exactly (20.86% of tracks, no overflow, 1,531,584 um; 117 endpoints to
++10.0 ps). The hold repair then ran to its end:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1469 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -28.344 | -1357.646 | g_bank[3].u_bank_port/read_data[23]$_DFF_P_/SI
+        1540 |       0 |    1626 |            0 |    +0.3% |   5.260 |   0.000 | g_lane[2].u_lane/count[3]$_SDFFE_PP0P_
+       final |       0 |    1636 |            0 |    +0.3% |  10.001 |   0.000 | g_lane[0].u_lane/g_buffer[2].stored_word[205]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 1636 hold buffers.
+   Took 2520 seconds: repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+   [INFO ANT-0002] Found 0 net violations.
+
+Every endpoint ended at or above both 10 ps margins, with 1,636 hold buffers (with the tree
+stage's 957, 2,593 in all; Run 10 carried 11,113 into its final database). The lane-2 scan input ``count[3]``, which the first
+run's log showed at -14.1 ps against the margin for 1,550 iterations, was not beyond repair: the
+repair reaches endpoints in its own order, and this one was fixed near iteration 1,480, after which
+the worst slack rose to the margin within 60 iterations. Its launching register is lane 1's
+``estimating``, whose functional path to lane 1's rounding had +1.9 ps of setup at SS after the
+tree (placement parasitics), and the link crosses from lane 1's branch of the tree to lane 2's,
+42.7 ps later at FF.
+
+The congestion map of this database (``make congestion-map``) is ``r11_congestion.png``:
+
+.. code-block:: text
+
+   congestion: 0 of 276676 gcells (526 x 526, 0.57 um) over capacity on some layer; outside the SRAMs and the keep-out, worst gcell 100.0% of its V tracks at (38.19, 213.18) um, 64 gcells at 95% or more, 864 at 90% or more, mean 54.6%
+
+The densest gcells lie along the west banks' read buses and in the lane logic west of the centre,
+as in Run 10.
 
 Stages and where the pass resumes
 ---------------------------------
