@@ -18,10 +18,10 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 08    25fcc9b   global route            +0.1      0          +10    0         n/a   n/a               r08_clock_tree_and_global_route.rst
 09    5d24327   detailed route          +1.2      0          -8.1   n/a       0     n/a               r09_detailed_route.rst
 10    d5b5a1e   ECO, finish, sign-off   +1.2      0          -1.0   n/a       0     n/a               r10_eco_vt_swaps.rst
-11    67834cb   clock tree              +16.0     0          -28.9  n/a       n/a   n/a               r11_closure_pass.rst
+11    490e9dc   detailed route          +5.1      0          -19.3  0         0     n/a               r11_closure_pass.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
-checks and have no layout. Run 11's row is its clock tree, with the flow's own placement estimate;
-its global routing was stopped in its hold repair, started again with a smaller hold margin, and had
-not finished at the end of the session.
+checks and have no layout. Run 11's row is its routed database as
+the ECO stage first read it on the flow's own extraction, before any swap; its ECO, finish and
+sign-off run have not been completed.

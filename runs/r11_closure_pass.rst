@@ -5,9 +5,10 @@ Run 11 is one pass from the floorplan with every fix that Run 10's reports justi
 and feed points, the clock tree's leaf clusters and branch balancing, the SRAM clock lead, and repair
 margins by stage. The RTL is unchanged (c012b4d, ``LANES`` = 3). Synthesis ran again only because the
 stage stamps now hash the flow's fields of ``design.json`` instead of the whole file; its netlist
-is the same design. This session took the pass through the clock tree, and global routing was
-running at its end. Global routing (about an hour) and detailed routing (four and a half hours in
-Run 09) start at the beginning of the next stretch of machine time, from the saved ``4_cts.odb``.
+is the same design. The first session took the pass through the clock tree. The second ran global
+routing and detailed routing (no violations after six iterations) and filled the rows; the ECO stage,
+the finish and the whole sign-off run are still to come, so the routed figures of this pass are not yet
+known.
 
 Static IR drop
 --------------
@@ -226,10 +227,80 @@ The congestion map of this database (``make congestion-map``) is ``r11_congestio
 The densest gcells lie along the west banks' read buses and in the lane logic west of the centre,
 as in Run 10.
 
+Detailed routing
+----------------
+
+``make route`` took the global-routed database into detailed routing on eight threads with the same
+settings as Run 09. The router ended with no violations after six iterations:
+
+========= ================ ================= ================ =================
+iteration Run 11 elapsed   Run 11 violations Run 09 elapsed   Run 09 violations
+========= ================ ================= ================ =================
+pin acc.  14 min 43 s      n/a               14 min           n/a
+0         76 min 37 s      46,927            75 min           47,320
+1         94 min 59 s      6,398             91 min           6,087
+2         60 min 39 s      4,434             61 min           4,052
+3         32 min 30 s      156               25 min           121
+4         3 min 26 s       2                 3 min            10
+5         13 s             0                 11 s             0
+========= ================ ================= ================ =================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 33:28:43, elapsed time = 04:28:33, memory = 39707.36 (MB), peak = 46669.32 (MB)
+   Total wire length = 1302402 um.
+   Total number of vias = 1531716.
+   Elapsed time: 4:47:24[h:]min:sec. CPU time: user 126466.02 sys 1989.62 (744%). Peak memory: 47789384KB.
+
+Iteration 0 had the same kinds as Run 09, mostly on M2 at the pins (end-of-line keep-out 14,925,
+recheck 8,221, shorts 4,080) and on M3 (recheck 4,861, spacing 2,418). A quarter of Run 10's hold
+buffers (2,593 against 11,113) did not lower the router's time or memory, as the batch structure
+above leads one to expect.
+
+The stage's peak was 47,789,384 kB against the machine's 49,487,516 kB, higher than Run 09's
+46,965,832 kB. A logger read the machine's available memory every minute: it fell to 1.10 GB in
+iteration 1, with no other job running. At that point, 2 h 40 min into the stage, a 16 GB swap file
+was enabled on the machine as a guard against the kernel's out-of-memory kill. It was never used
+(0 kB at every reading, every 30 s to the end of the stage) and was switched off and removed after
+the stage. The stage therefore fits this machine from committed files, with about 1 GB to spare,
+which is too little to call safe: a larger design or a few more violations in iteration 1 would not
+fit. The thread count cannot lower it (see above), so the remedy, if the stage must fit with room,
+is fewer route boxes in a batch, which this build of the router does not expose.
+
+ECO stage, first reading
+------------------------
+
+The ECO stage extracted the routed database and read it at both corners against the functional
+constraints. Its first count, before any swap:
+
+.. code-block:: text
+
+   eco: routed, setup: worst slack 5.1 ps, 0 endpoints below 5 ps
+   eco: routed, hold: worst slack -19.3 ps, 148 endpoints below 5 ps
+
+Setup kept its margin through routing. Hold lost more than global route's 10 ps margin on about 150
+endpoints, and most of the paths that the Vt swaps took first end at input-port registers: the FFT data
+registers of the extractor (``u_dmrs_extractor/port_data``) and the descriptor queue's
+(``u_descriptor_queue/port_data``), the class of Run 10's one miss. When the session ended, the swaps
+had raised the worst hold slack to -5.0 ps with 106 endpoints still below 5 ps, and the stage was
+still running. It was not finished, and nothing of it is in the build cache. Why these input paths
+lose up to 29 ps between global route and extraction is the first question for the next session.
+
+A separate trial on the platform's small ``gcd`` design looked into the ECO's repair with new cells,
+which is off in the flow because an earlier trial stopped with DRT-0206. That stop came from the
+earlier trial script, which extracted in the same session as it routed: the extraction writes every
+routed wire afresh and the router then finds pins that those wires do not reach, with or without an
+ECO between (51 nets on ``gcd``). The stage as committed extracts in a session of its own, and on
+``gcd`` its repair inserted 19 hold buffers, resized two cells and routed again to no violations. It
+has not been tried on this block.
+
 Stages and where the pass resumes
 ---------------------------------
 
-Rebuilt in this session: synthesis (stamp change only), floorplan, placement, clock tree (twice).
-The build cache holds ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb`` of Run 11 under the
-inputs committed at 67834cb and later, so the next ``make route`` resumes at global routing (about an
-hour) and goes on to detailed routing.
+Rebuilt in the first session: synthesis (stamp change only), floorplan, placement, clock tree
+(twice). Rebuilt in the second: global routing (third run) and detailed routing with fill, on the
+inputs committed at 490e9dc; the flow's files did not change between them. The build cache holds
+``4_cts.odb``, ``5_1_grt.odb`` and ``5_3_fillcell.odb`` of Run 11. The ECO stage (extraction, then the
+Vt swaps) started at the end of the second session and is run again by the next ``make route``,
+which resumes there, followed by ``make finish`` and the whole ``make signoff``.

@@ -11,12 +11,15 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 The block is **not signed off**. Run 10, the last whole sign-off run, passes 23 checks and misses
 hold at FF (-1.0 ps on one descriptor input), clock slew at TT (60.6 ps against 60 ps on five pins)
 and the VDD drop (4.65% against 3%); those rows stand in `signoff/pending`. Run 11 is one pass from
-the floorplan with the fix of each miss at its cause, and has reached the clock tree, with global
-routing to be run again from it: the grid and
-feed points give VDD 1.53% and VSS 1.17% on the placed database, and the rebuilt clock tree reads
-86.7 ps of register skew and 35.1 ps of register clock slew at SS, and at least 65.3 ps of SRAM lead at
-FF, before routing (estimates, `runs/r11_closure_pass.rst`). Its detailed routing, ECO, finish and
-whole sign-off run come next, so every figure below marked Run 10 is still the signed-off state.
+the floorplan with the fix of each miss at its cause. It is routed: global routing met its 10 ps
+setup and hold margins with no overflow, and detailed routing ended with no violations (4 h 47 min,
+peak 47.8 GB of the machine's 49.5 GB). On the flow's own extraction the routed database reads
++5.1 ps of setup and -19.3 ps of hold, mostly on FFT and descriptor input registers, before the ECO
+stage's Vt swaps, which had not finished when the session ended (`runs/r11_closure_pass.rst`).
+Before routing, the grid and feed points gave VDD 1.53% and VSS 1.17%, and the rebuilt tree 86.7 ps
+of register skew, 35.1 ps of register clock slew at SS and at least 65.3 ps of SRAM lead at FF
+(estimates). Its ECO, finish and whole sign-off run come next, so every figure below marked Run 10
+is still the signed-off state.
 
 ## RTL freeze
 
@@ -41,7 +44,7 @@ of a working session.
 | clock slew at register clock pins | at most 60 ps at TT | 60.6 ps on 5 of 18,583 pins (lane 1's `beat_symbol`, lane 2's `operand_symbol_first`), whose leaf wires run up to 79 um (Run 10, open in signoff/pending); Run 11's tree before routing: 35.1 ps at SS, 28.5 ps at TT (estimate) | Run 10, d5b5a1e; Run 11, 67834cb |
 | register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | Run 10 routed: 130.9 ps at SS; Run 11's tree before routing: 86.7 ps at SS, 61.2 ps at FF, gated and plain branch means 6.5 ps apart (estimate) | Run 10, d5b5a1e; Run 11, 67834cb |
 | SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | Run 10: 23.5 ps for bank 0, 29.0 ps for bank 2, 44 to 78 ps for the rest (final SPEF); Run 11's tree before routing: at least 65.3 ps (estimate) | Run 10, d5b5a1e, open; Run 11, 67834cb |
-| global routing | no overflow | 0 overflow, 21% of tracks, 0 antenna violations | Run 08, 25fcc9b |
+| global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers | Run 11, 490e9dc |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
