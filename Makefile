@@ -33,6 +33,7 @@ INPUTS_floorplan = $(SHARED_INPUTS) flow/stages/floorplan.mk $(wildcard flow/flo
 INPUTS_place = $(SHARED_INPUTS) flow/stages/place.mk flow/floorplan/pins.tcl $(wildcard flow/place/*.tcl)
 INPUTS_cts = $(SHARED_INPUTS) flow/stages/cts.mk $(wildcard flow/cts/*.tcl) $(wildcard flow/constraints/*.sdc)
 INPUTS_route = $(SHARED_INPUTS) flow/stages/route.mk $(wildcard flow/route/*.tcl) flow/place/connect_supplies.tcl
+INPUTS_extract = $(SHARED_INPUTS) flow/eco/extract_routed.tcl flow/eco/via_resistance.tcl
 INPUTS_eco = $(SHARED_INPUTS) $(wildcard flow/eco/*.tcl)
 INPUTS_gds = scripts/def_wire_ends.py
 TOOLS = $(shell yosys -V; openroad -version)
@@ -105,13 +106,27 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# Extract, and repair the last setup and hold misses on the routed database by ECO
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.hash
+# Extract the routed wires in a session of their own
+ECO_SPEF = $(BUILD_DIR)/objects/5_4_eco_routed.spef
+$(ECO_SPEF): $(RESULTS)/5_3_fillcell.odb $(STAMPS)/extract.hash
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-		ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$(BUILD_DIR)/objects/5_4_eco_routed.spef
-	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_MODE_SDC=flow/constraints/func.sdc ECO_OUTPUT_ODB=$@.new \
-		ECO_SPEF=$(BUILD_DIR)/objects/5_4_eco_routed.spef
+		ECO_INPUT_ODB=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_SPEF=$@.new
+	mv $@.new $@
+
+# Swap Vt flavours for the last clock slew and hold misses. The swaps change no wire, so the repair
+# step below reads the same SPEF. Each step saves its database.
+ECO_COMMON = ECO_INPUT_SDC=5_1_grt.sdc ECO_MODE_SDC=flow/constraints/func.sdc ECO_SPEF=$(ECO_SPEF)
+$(RESULTS)/5_4_eco_swap.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SPEF) $(STAMPS)/eco.hash
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_swap \
+		ECO_STEP=swap ECO_INPUT_ODB=5_3_fillcell.odb ECO_OUTPUT_ODB=$@.new $(ECO_COMMON)
+	mv $@.new $@
+
+# Repair what the swaps leave with new and resized cells, and route their nets again
+# (ECO_REPAIR=0 writes the swapped database with its misses instead)
+ECO_REPAIR ?= 1
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_swap.odb
+	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_repair \
+		ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) ECO_INPUT_ODB=5_4_eco_swap.odb ECO_OUTPUT_ODB=$@.new $(ECO_COMMON)
 	mv $@.new $@
 	$(ORFS) do-5_route.sdc
 

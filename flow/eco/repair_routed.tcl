@@ -1,28 +1,32 @@
-# ECO stage on the routed database: read the routed wires' parasitics, which
-# flow/eco/extract_routed.tcl extracts in a session of its own, and count the setup and hold misses
-# against the margins. On request, repair them, place only the new and resized cells, and route again only the
-# nets whose pins changed. In every case the supplies of the fill cells, which the fill step places
-# without joining them, are joined to their nets before the database is written.
+# ECO stage on the routed database, in two steps that each write a database. Both read the routed
+# wires' parasitics, which flow/eco/extract_routed.tcl extracts in a session of its own, and count
+# the setup and hold misses against the margins. The swap step (ECO_STEP=swap) swaps Vt flavours
+# (flow/eco/vt_swaps.tcl), which changes no wire. The repair step (ECO_STEP=repair) repairs what is
+# left with new and resized cells, places only those, and routes again only the nets whose pins
+# changed. In every case the supplies of the fill cells, which the fill step places without joining
+# them, are joined to their nets before the database is written.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] via_resistance.tcl]
 load_design $::env(ECO_INPUT_ODB) $::env(ECO_INPUT_SDC)
+set_via_resistances
 
-# Time against the functional mode's constraints as sign-off reads them, with the port budgets
-# counted from the built tree's mean arrival. The global-route SDC keeps global route's reference
-# pins, which put the input ports 7 to 9 ps off sign-off's in Run 10.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_MODE_SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Margins in ps over the flow's extraction. Sign-off extracts at maximum RC for setup and at
-# minimum RC for hold, where the platform's rules give one typical corner.
+# Margins in ps. Sign-off extracts once with the platform's rules, which give one typical corner,
+# and the via resistances of its setRC.tcl, and reads that SPEF at every corner (its three SPEFs of
+# Run 10 are equal byte for byte); this stage extracts the same way. The margins cover what still
+# differs: sign-off times one corner and one mode in a session, and this stage the functional mode
+# with both corners loaded.
 set setup_margin 5
 set hold_margin 5
 
 # Extraction drops the router's patch wires from the database (235,043 on Run 09, whose final
-# database then had none), so this session only reads the SPEF that a session of its own wrote from
-# the same database. The repair path below writes its database before it extracts again.
+# database then had none) and writes every net's wire afresh. The detailed router does not read
+# those wires back as reaching their pins. On gcd, a detailed route after an extraction in the same
+# session, with no ECO between them, stopped with DRT-0206 on 51 nets. This session therefore only
+# reads the SPEF that a session of its own wrote from the same database, and the repair path below
+# extracts again only after it has written its database.
 define_process_corner -ext_model_index 0 X
 
 # Read the SPEF once for each corner. Read once without -corner, it gave the fast corner the slow
@@ -41,6 +45,18 @@ proc extract {spef} {
 if {![info exists ::env(ECO_SPEF)] || ![file readable $::env(ECO_SPEF)]} {
   error "eco: ECO_SPEF names no readable SPEF of the routed database"
 }
+
+# Time against the functional mode's constraints as sign-off reads them: the routed parasitics
+# first, then the SDC, whose port budgets count from the register nearest the built tree's mean
+# arrival, and the parasitics again, since a load set in the SDC is timed wrongly until they are
+# read again. Read before the parasitics, the SDC picked its reference register from arrivals
+# without wires: on Run 11 a lane register whose arrival at FF lay 22 ps before the mean, which
+# took 21 ps from every input port's hold slack. The global-route SDC keeps global route's
+# reference registers, which put the input ports 7 to 9 ps off sign-off's in Run 10.
+read_routed $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_MODE_SDC)
+set_propagated_clock [all_clocks]
 read_routed $::env(ECO_SPEF)
 
 # Count the endpoints below a slack at each corner, and print the worst slack
@@ -57,191 +73,39 @@ proc misses {when setup_margin hold_margin} {
   return $counts
 }
 
-lassign [misses "routed" $setup_margin $hold_margin] setup_count hold_count
+foreach name {ECO_STEP ECO_INPUT_ODB ECO_OUTPUT_ODB} {
+  if {![info exists ::env($name)]} {
+    error "eco: $name is not set"
+  }
+}
+if {$::env(ECO_STEP) ni {swap repair}} {
+  error "eco: ECO_STEP is $::env(ECO_STEP), not swap or repair"
+}
+if {$::env(ECO_STEP) eq "repair" && (![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ni {0 1})} {
+  error "eco: ECO_REPAIR must be 0 or 1 in the repair step"
+}
+lassign [misses "read, $::env(ECO_INPUT_ODB)" $setup_margin $hold_margin] setup_count hold_count
 
-# Vt swaps. Every Vt flavour of an ASAP7 cell has the same footprint and the same pin shapes, so a
-# swap leaves the placement and the routing as they are. The flavours, fastest first:
-set vt_order {SL L R SRAM}
-
-# The specification limits clock slew at register clock pins (60 ps at the typical corner). This
-# stage reads the slow and fast corners, where those slews, set mostly by the wire, were 1 to 4 ps
-# above the typical corner's on Run 09; a driver is made faster where any of its register clock pins
-# is over this figure.
-set clock_slew_limit 57
-
-# Twin libraries: read the LEF of each flavour that the database does not yet hold
-foreach lef [concat $::env(ADDITIONAL_LEFS) [expr {[info exists ::env(ECO_TWIN_LEFS)] ? $::env(ECO_TWIN_LEFS) : ""}]] {
-  if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
-    read_lef -library $lef
-  }
+if {$::env(ECO_STEP) eq "swap"} {
+  source [file join [file dirname [info script]] vt_swaps.tcl]
+  misses "after the Vt swaps" $setup_margin $hold_margin
+  puts "eco: the swapped database is written with its fill cells' supplies joined"
+  global_connect
+  write_db $::env(ECO_OUTPUT_ODB)
+  exit
 }
-
-# The master of the next flavour, step 1 slower or -1 faster, that has both a layout and a timing view
-proc vt_twin {ref step} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R|SRAM)$} $ref -> base vt]} {
-    return ""
-  }
-  set i [expr {[lsearch $::vt_order $vt] + $step}]
-  if {$i < 0 || $i >= [llength $::vt_order]} {
-    return ""
-  }
-  set twin $base[lindex $::vt_order $i]
-  if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
-    return ""
-  }
-  return $twin
-}
-
-# The cell of a full name, which may hold the brackets of a bus index
-proc cell_of {name} {
-  get_cells [string map {[ \\[ ] \\]} $name]
-}
-
-# Worst slacks and the endpoints below the margins
-proc below {kind margin} {
-  llength [find_timing_paths -path_delay $kind -slack_max [expr {$margin - 1e-3}] \
-    -group_path_count 1000000 -endpoint_path_count 1]
-}
-proc timing_state {} {
-  list [worst_slack -max] [worst_slack -min] [below max $::setup_margin] [below min $::hold_margin]
-}
-
-# Swap a cell and keep the swap only if no worst slack falls below both its old value and its
-# margin, and no more endpoints fall below a margin
-proc try_swap {inst twin why} {
-  set ref [get_property [cell_of $inst] ref_name]
-  lassign [timing_state] setup_before hold_before setup_count hold_count
-  replace_cell [cell_of $inst] $twin
-  lassign [timing_state] setup_after hold_after setup_now hold_now
-  set setup_floor [expr {min($setup_before, $::setup_margin) - 1e-3}]
-  set hold_floor [expr {min($hold_before, $::hold_margin) - 1e-3}]
-  if {$setup_after < $setup_floor || $hold_after < $hold_floor || $setup_now > $setup_count \
-      || $hold_now > $hold_count} {
-    replace_cell [cell_of $inst] $ref
-    puts [format "eco: kept %s %s (%s): the swap to %s gave setup %.1f, hold %.1f ps" \
-      $inst $ref $why $twin $setup_after $hold_after]
-    return 0
-  }
-  puts [format "eco: %s %s -> %s (%s): worst setup %.1f, hold %.1f ps; below the margins %d, %d" \
-    $inst $ref $twin $why $setup_after $hold_after $setup_now $hold_now]
-  return 1
-}
-
-# Clock slew: a faster flavour of the driver of each register clock pin over the limit. The SRAMs'
-# clock pins have their own limits in their Liberty view.
-set drivers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin slew_max] <= $clock_slew_limit
-      || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver] == 1} {
-    dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
-  }
-}
-set slew_swaps 0
-dict for {inst pins} $drivers {
-  set twin [vt_twin [get_property [cell_of $inst] ref_name] -1]
-  if {$twin ne ""} {
-    incr slew_swaps [try_swap $inst $twin "clock slew at [llength $pins] pins"]
-  } else {
-    puts "eco: $inst has no faster flavour; [llength $pins] clock pins stay over $clock_slew_limit ps"
-  }
-}
-
-# Hold: slower flavours of the data path's cells on each missing path, short of its end, and of the
-# launching scan flip-flop when they are not enough
-set hold_swaps 0
-proc is_clock_net {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    return 0
-  }
-  set db_net [sta::sta_to_db_net $net]
-  expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}
-}
-proc hold_slack {endpoint} {
-  expr {[[lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack] * 1e12}
-}
-set clock_sources {}
-foreach clock [all_clocks] {
-  foreach source [$clock sources] {
-    lappend clock_sources [get_full_name $source]
-  }
-}
-for {set round 1} {$round <= 4 && $hold_count > 0} {incr round} {
-  # Read every missing path first: a path object does not outlive the next timing update
-  set work {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 1e-3}] \
-      -group_path_count 1000 -endpoint_path_count 1] {
-    # The data path's cells only. A path from a register runs from its end back through the
-    # launching clock tree to the clock's port; the data path begins at the first register or SRAM
-    # output in launch order. A path from a data input port begins there.
-    set pins [[$path_end path] pins]
-    set first [lindex $pins end]
-    set in_data [expr {[$first is_top_level_port] && [get_full_name $first] ni $clock_sources}]
-    set start ""
-    set cells {}
-    foreach pin [lreverse [lrange $pins 1 end]] {
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set ref [get_property $cell ref_name]
-      if {!$in_data} {
-        if {[regexp {^(SDF|DFF|fakeram)} $ref]} {
-          set start $cell
-          set in_data 1
-        }
-      } elseif {![regexp {^(SDF|DFF|ICG|fakeram)} $ref] && ![is_clock_net $pin]} {
-        lappend cells [get_full_name $cell]
-      }
-    }
-    # Hold buffers first, since they drive this path alone, then the rest of the data path, and
-    # last the launching scan flip-flop, whose other paths the setup guard of try_swap watches
-    set cells [concat [lsearch -all -inline -regexp $cells {hold}] [lsearch -all -inline -not -regexp $cells {hold}]]
-    if {$start ne "" && [regexp {^SDF} [get_property $start ref_name]]} {
-      lappend cells [get_full_name $start]
-    }
-    lappend work [lindex $pins 0] $cells
-  }
-  set progress 0
-  foreach {endpoint cells} $work {
-    foreach inst $cells {
-      if {[hold_slack $endpoint] >= $hold_margin} {
-        break
-      }
-      while {[hold_slack $endpoint] < $hold_margin
-             && [set twin [vt_twin [get_property [cell_of $inst] ref_name] 1]] ne ""} {
-        if {![try_swap $inst $twin "hold at [get_full_name $endpoint]"]} {
-          break
-        }
-        incr hold_swaps
-        set progress 1
-      }
-    }
-  }
-  lassign [timing_state] _ _ setup_count hold_count
-  if {!$progress} {
-    break
-  }
-}
-puts "eco: $slew_swaps clock drivers and $hold_swaps data cells swapped to another Vt flavour"
-lassign [misses "after the Vt swaps" $setup_margin $hold_margin] setup_count hold_count
 if {$setup_count == 0 && $hold_count == 0} {
-  puts "eco: nothing to repair; the routed database is written with its fill cells' supplies joined"
+  puts "eco: nothing to repair; the database is written as it is"
   global_connect
   write_db $::env(ECO_OUTPUT_ODB)
   exit
 }
 
-# The repair below is run only on request (ECO_REPAIR=1). On the platform's small gcd design, with
-# 19 hold buffers and two resized cells, its detailed route stopped with DRT-0206 (pins not
-# visited on nets next to the moved cells), so it is not yet part of the flow.
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
-  puts "eco: repair not requested; the routed database is written with these misses, and with its fill"
-  puts "eco: cells' supplies joined"
+# Repair with new and resized cells. It runs unless ECO_REPAIR=0, and has been tried before on the
+# platform's small gcd design alone: at a 40 ps hold margin there, it inserted 19 hold buffers,
+# resized two cells and routed again with no violations.
+if {$::env(ECO_REPAIR) ne "1"} {
+  puts "eco: repair not requested (ECO_REPAIR=$::env(ECO_REPAIR)); the database is written with these misses"
   global_connect
   write_db $::env(ECO_OUTPUT_ODB)
   exit
@@ -316,6 +180,9 @@ dict for {name net} $nets {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[detailed_route_num_drvs] > 0} {
+  error "eco: the router left [detailed_route_num_drvs] violations (5_4_eco_drc.rpt)"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

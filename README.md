@@ -68,7 +68,7 @@ of a working session.
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, then the constraint and floorplan checks and `signoff run --early` side by side |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each saved as a database under `build/jungfrau_ce/results` |
 | `make cts`, `make global-route` | the clock tree with its repairs, and global routing with its repairs, each saved as a database |
-| `make route` | detailed routing and fill (`5_3_fillcell.odb`), then the ECO stage: extraction of the routed wires, a count of setup and hold misses at both corners, and Vt swaps for clock slew and hold (`logs/5_4_eco.log`, see below) |
+| `make route` | detailed routing and fill (`5_3_fillcell.odb`), then the ECO stage: extraction of the routed wires, a count of setup and hold misses at both corners, Vt swaps for clock slew and hold (`5_4_eco_swap.odb`, `logs/5_4_eco_swap.log`), and a repair of what they leave with new cells and incremental routing (`5_route.odb`, `logs/5_4_eco_repair.log`; see below) |
 | `make finish`, `make signoff` | the final database and GDS, then the whole sign-off run and every own check; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | after a whole sign-off run, the hand-off views of the final database in `build/jungfrau_ce/views` (`VIEWS=DIR` elsewhere): the LEF abstract, checked by `scripts/check_abstract.py`; the netlist with and without physical cells; sign-off's SPEF of each corner; for each corner and mode the SDC as signed off and the Liberty; clock and worst-path reports at SS and FF in `views/reports` |
 | `make clock-tree` | insertion delay, register skew (gated and plain branches apart from the SRAMs), register clock-pin slew and the SRAM lead at each corner and mode, `reports/clock_tree.rpt` |
@@ -86,17 +86,20 @@ placement, without its timing-driven rounds, takes 5; the constraint, early and 
 side by side after it. CI removes its build folder when it passes.
 
 The ECO stage extracts the routed wires in a session of its own (`flow/eco/extract_routed.tcl`),
-since extraction removes the router's patch wires from the database that it reads, and then, in
-`flow/eco/repair_routed.tcl`, reads that SPEF once for each corner and times against `func.sdc` with
-the tree built, as sign-off does, and swaps cells between Vt flavours, which share footprints and pin shapes,
-so that placement and routing stand: the driver of any register clock pin over 57 ps of slew gets a
+since extraction removes the router's patch wires from the database that it reads. It gives the cut
+layers the via resistances of the platform's `setRC.tcl`, which the technology LEF leaves at zero
+and sign-off's extraction also sets, so that its SPEF is sign-off's. `flow/eco/repair_routed.tcl`
+reads that SPEF once for each corner and times against `func.sdc` with the tree built, as sign-off
+does, in two steps that each save a database. The swap step (`5_4_eco_swap.odb`,
+`flow/eco/vt_swaps.tcl`) swaps cells between Vt flavours, which share footprints and pin shapes, so
+that placement and routing stand: the driver of any register clock pin over 57 ps of slew gets a
 faster flavour, and the data-path cells of each hold miss under 5 ps get slower ones (LVT, RVT, SRAM
 Vt), hold buffers first and the launching scan flip-flop last, each swap kept only if no slack falls
-below its margin and no endpoint is added below one. The stages from the ECO on read the RVT and
-SRAM-Vt libraries too (`FINAL_VT` in the Makefile). A repair with new buffers, sizing, placement and
-incremental routing runs only with `ECO_REPAIR=1`: on the platform's gcd design its detailed route
-stopped with DRT-0206 (pins not visited), while a detailed route of the same database without the
-edits passed, so it is not part of the flow. The stream-out splits any routed path that ends with a
+below its margin and no endpoint is added below one. The repair step (`5_route.odb`) repairs what the
+swaps leave with new hold buffers and sizing, places only the new and resized cells, routes again
+only their nets, and stops if the router leaves a violation; `ECO_REPAIR=0` writes the swapped
+database with its misses instead. The stages from the ECO on read the RVT and SRAM-Vt libraries too
+(`FINAL_VT` in the Makefile). The stream-out splits any routed path that ends with a
 short segment with its own extension (`scripts/def_wire_ends.py`), which a merged path otherwise loses
 in the GDS.
 
