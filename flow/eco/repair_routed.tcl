@@ -50,9 +50,10 @@ if {![info exists ::env(ECO_SPEF)] || ![file readable $::env(ECO_SPEF)]} {
 # first, then the SDC, whose port budgets count from the register nearest the built tree's mean
 # arrival, and the parasitics again, since a load set in the SDC is timed wrongly until they are
 # read again. Read before the parasitics, the SDC picked its reference register from arrivals
-# without wires: on Run 11 a lane register whose arrival at FF lay 22 ps before the mean, which
-# took 21 ps from every input port's hold slack. The global-route SDC keeps global route's
-# reference registers, which put the input ports 7 to 9 ps off sign-off's in Run 10.
+# without wires: on Run 11's routed database lane 1's rounded_i[10] instead of lane 2's
+# stored_word[34], which read the worst input hold at FF as -19.3 ps against -5.8 ps. The
+# global-route SDC keeps global route's reference registers, which put the input ports 7 to 9 ps
+# off sign-off's in Run 10.
 read_routed $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_MODE_SDC)
@@ -89,6 +90,7 @@ lassign [misses "read, $::env(ECO_INPUT_ODB)" $setup_margin $hold_margin] setup_
 if {$::env(ECO_STEP) eq "swap"} {
   source [file join [file dirname [info script]] vt_swaps.tcl]
   misses "after the Vt swaps" $setup_margin $hold_margin
+  puts "eco: after the Vt swaps, slew: [dict size [slew_violators]] pins over their limit"
   puts "eco: the swapped database is written with its fill cells' supplies joined"
   global_connect
   write_db $::env(ECO_OUTPUT_ODB)

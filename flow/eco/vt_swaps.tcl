@@ -48,24 +48,47 @@ proc timing_state {} {
   list [worst_slack -max] [worst_slack -min] [below max $::setup_margin] [below min $::hold_margin]
 }
 
+# Data slew: a faster flavour of the driver of each pin over its Liberty slew limit at either
+# corner. Global route's repair reads estimated wires; on Run 11's routed database sign-off found
+# three pins over 320 ps at SS, on nets of 16 to 23 fF of wire behind a scan flip-flop's output and a
+# hold buffer. A pin whose driver is an SRAM, or has no faster flavour, is left and printed.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set pins $pin [list $limit $slew]
+    }
+  }
+  set flagged [lsort -unique [lmap line [lsearch -all -inline [split $text "\n"] {*(VIOLATED)*}] {lindex $line 0}]]
+  if {[llength $flagged] != [dict size $pins]} {
+    error "eco: read [dict size $pins] of the [llength $flagged] slew violators that report_check_types printed"
+  }
+  return $pins
+}
+
 # Swap a cell and keep the swap only if no worst slack falls below both its old value and its
-# margin, and no more endpoints fall below a margin
+# margin, no more endpoints fall below a margin, and no more pins exceed their slew limit
 proc try_swap {inst twin why} {
   set ref [get_property [cell_of $inst] ref_name]
   lassign [timing_state] setup_before hold_before setup_count hold_count
+  set slew_count [dict size [slew_violators]]
   replace_cell [cell_of $inst] $twin
   lassign [timing_state] setup_after hold_after setup_now hold_now
+  set slew_now [dict size [slew_violators]]
   set setup_floor [expr {min($setup_before, $::setup_margin) - 1e-3}]
   set hold_floor [expr {min($hold_before, $::hold_margin) - 1e-3}]
   if {$setup_after < $setup_floor || $hold_after < $hold_floor || $setup_now > $setup_count \
-      || $hold_now > $hold_count} {
+      || $hold_now > $hold_count || $slew_now > $slew_count} {
     replace_cell [cell_of $inst] $ref
-    puts [format "eco: kept %s %s (%s): the swap to %s gave setup %.1f, hold %.1f ps" \
-      $inst $ref $why $twin $setup_after $hold_after]
+    puts [format "eco: kept %s %s (%s): the swap to %s gave setup %.1f, hold %.1f ps, %d slew pins" \
+      $inst $ref $why $twin $setup_after $hold_after $slew_now]
     return 0
   }
-  puts [format "eco: %s %s -> %s (%s): worst setup %.1f, hold %.1f ps; below the margins %d, %d" \
-    $inst $ref $twin $why $setup_after $hold_after $setup_now $hold_now]
+  puts [format "eco: %s %s -> %s (%s): worst setup %.1f, hold %.1f ps; below the margins %d, %d; %d slew pins" \
+    $inst $ref $twin $why $setup_after $hold_after $setup_now $hold_now $slew_now]
   return 1
 }
 
@@ -169,4 +192,33 @@ for {set round 1} {$round <= 4 && $hold_count > 0} {incr round} {
     break
   }
 }
-puts "eco: $slew_swaps clock drivers and $hold_swaps data cells swapped to another Vt flavour"
+
+# Data slew, after hold, so that the hold swaps cannot slow a driver that this step made faster
+set data_slew_swaps 0
+set slew_left {}
+dict for {name figures} [slew_violators] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    lappend slew_left "$name (not a pin)"
+    continue
+  }
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  }
+  set inst [get_full_name [get_cells -of_objects $driver]]
+  while {[dict exists [slew_violators] $name]
+         && [set twin [vt_twin [get_property [cell_of $inst] ref_name] -1]] ne ""} {
+    if {![try_swap $inst $twin "slew [lindex $figures 1] ps against [lindex $figures 0] ps at $name"]} {
+      break
+    }
+    incr data_slew_swaps
+  }
+  if {[dict exists [slew_violators] $name]} {
+    lappend slew_left $name
+  }
+}
+puts "eco: $data_slew_swaps drivers swapped for data slew; [llength $slew_left] pins still over their limit: $slew_left"
+
+puts "eco: $slew_swaps clock drivers, $data_slew_swaps data-slew drivers and $hold_swaps data cells swapped to another Vt flavour"
