@@ -47,15 +47,15 @@ R9   moderate  A configuration written at symbol 3 splits a   The configuration 
 R10  moderate  A 30 ps macro clock lead at SS shrinks to      The lead is at least 30 ps at FF.            hold report at FF on the macro
                17 ps at FF, and the SRAM's 50 ps hold fails                                                pins after the clock tree, and
                on up to 2,128 inputs.                                                                      ``make clock-tree`` at FF (its
-                                                                                                           SRAM lead item). Open: Run 10
-                                                                                                           reads 23.5 ps for bank 0, 29.0
-                                                                                                           ps for bank 2 and 44 to 78 ps
-                                                                                                           for the rest; sign-off's hold
-                                                                                                           at FF misses at no SRAM pin.
-                                                                                                           Run 11's tree asks 60 ps and
-                                                                                                           reads at least 65.3 ps at FF
-                                                                                                           before routing; it closes with
-                                                                                                           Run 11's routed database
+                                                                                                           SRAM lead item). Closed by
+                                                                                                           Run 11 (3945c6f): on the
+                                                                                                           final database with sign-off's
+                                                                                                           parasitics every bank leads its
+                                                                                                           registers by 65.8 to 94.9 ps
+                                                                                                           at FF, and sign-off's hold at
+                                                                                                           FF passes (+5.2 ps, none at an
+                                                                                                           SRAM pin). Run 10 read 23.5 ps
+                                                                                                           for bank 0
 R11  moderate  Throughput quoted without the 18% allowance    Estimation in units of 864 cycles. Three     ``workload``, its
                leaves 2.4% margin for three lanes.            lanes accepted only below 14,000 measured.   ``FIGURE estimate_cycles``
 R12  moderate  B3 at x = 217 ends outside a 250 um core.      Macro positions come from the LEF width and  the flow's floorplan check and

@@ -18,10 +18,9 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 08    25fcc9b   global route            +0.1      0          +10    0         n/a   n/a               r08_clock_tree_and_global_route.rst
 09    5d24327   detailed route          +1.2      0          -8.1   n/a       0     n/a               r09_detailed_route.rst
 10    d5b5a1e   ECO, finish, sign-off   +1.2      0          -1.0   n/a       0     n/a               r10_eco_vt_swaps.rst
-11    490e9dc   detailed route          +5.1      0          -19.3  0         0     n/a               r11_closure_pass.rst
+11    3945c6f   ECO, finish, sign-off   +5.1      0          +5.2   0         0     20,738, 49.6%     r11_closure_pass.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
-checks and have no layout. Run 11's row is its routed database as
-the ECO stage first read it on the flow's own extraction, before any swap; its ECO, finish and
-sign-off run have not been completed.
+checks and have no layout. Run 11's row is its whole sign-off run, SIGNOFF PASS, on the flow of
+3945c6f; its overflow is global route's.

@@ -268,11 +268,11 @@ which is too little to call safe: a larger design or a few more violations in it
 fit. The thread count cannot lower it (see above), so the remedy, if the stage must fit with room,
 is fewer route boxes in a batch, which this build of the router does not expose.
 
-ECO stage, first reading
-------------------------
+ECO stage
+---------
 
 The ECO stage extracted the routed database and read it at both corners against the functional
-constraints. Its first count, before any swap:
+constraints. Its first count, before any swap (the session that routed, stage as of 490e9dc):
 
 .. code-block:: text
 
@@ -280,12 +280,57 @@ constraints. Its first count, before any swap:
    eco: routed, hold: worst slack -19.3 ps, 148 endpoints below 5 ps
 
 Setup kept its margin through routing. Hold lost more than global route's 10 ps margin on about 150
-endpoints, and most of the paths that the Vt swaps took first end at input-port registers: the FFT data
-registers of the extractor (``u_dmrs_extractor/port_data``) and the descriptor queue's
-(``u_descriptor_queue/port_data``), the class of Run 10's one miss. When the session ended, the swaps
-had raised the worst hold slack to -5.0 ps with 106 endpoints still below 5 ps, and the stage was
-still running. It was not finished, and nothing of it is in the build cache. Why these input paths
-lose up to 29 ps between global route and extraction is the first question for the next session.
+endpoints, nearly all input-port registers: the FFT data registers of the extractor
+(``u_dmrs_extractor/port_data``) and the descriptor queue's (``u_descriptor_queue/port_data``), the
+class of Run 10's one miss. That session ended with the swaps still running.
+
+The next session took the worst path, ``fft_tdata[145]`` into ``u_dmrs_extractor/port_data[145]``
+at FF, apart with two probes that read the functional SDC the way the stage did: on the global-route
+database with global route's estimate, and on the routed database with the stage's extraction.
+
+============================================ ================ ================
+item (FF, ps)                                global route     routed
+============================================ ================ ================
+hold buffer ``hold39335`` (HB4xp67, LVT)     47.7 (4.0 fF)    41.0 (2.2 fF)
+input buffer ``input278``                    16.2             13.9
+capture clock, later than the launch         61.9             64.7
+hold slack                                   -4.4             -19.3
+============================================ ================ ================
+
+Two causes add up. The wires that global route's estimate gave the hold buffers' short nets are
+twice the extracted capacitance, so the data path lost 12.2 ps, and the capturing register's clock,
+behind the extractor's port clock gate, came 2.8 ps later against the reference. Both are the
+extraction gap that ``r10_extraction_gap.rst`` measured (up to 18 ps on input ports). The larger part
+was the stage's own reading: it read the SDC before the SPEF, so the port budgets' reference register
+(the register nearest the mean arrival, which sign-off's ``at_mean_arrival`` picks when the SDC is
+read) was chosen from clock arrivals without wires. Sign-off reads its SPEF before the SDC. A third
+probe on the routed database read both orders:
+
+.. code-block:: text
+
+   sdc first: reference clk,g_lane[1].u_lane/rounded_i[10]$_DFF_P_/CLK
+   sdc first: fast hold slack -19.3 ps
+   spef first: reference clk,g_lane[2].u_lane/g_buffer[3].stored_word[34]$_DFF_P_/CLK
+   spef first: fast hold slack -5.8 ps
+
+The stage now reads the SPEF, then the SDC, then the SPEF again (5e3386f), as sign-off does. It also
+extracts in a stage of its own, with the platform's via resistances on the cut layers as sign-off
+sets them (the first reading did not move by 0.1 ps with them), and saves the swapped database before
+the repair step. The SPEF of the 18:05 extraction was made by the same extraction inputs as the new
+stage's and was marked current rather than extracted again. Its log (``logs/5_4_eco_swap.log``):
+
+.. code-block:: text
+
+   eco: read, 5_3_fillcell.odb, setup: worst slack 5.1 ps, 0 endpoints below 5 ps
+   eco: read, 5_3_fillcell.odb, hold: worst slack -5.8 ps, 52 endpoints below 5 ps
+   eco: 0 clock drivers and 58 data cells swapped to another Vt flavour
+   eco: after the Vt swaps, setup: worst slack 5.1 ps, 0 endpoints below 5 ps
+   eco: after the Vt swaps, hold: worst slack 5.0 ps, 0 endpoints below 5 ps
+
+The repair step (``logs/5_4_eco_repair.log``) found nothing under either margin and wrote the
+database as it was, so no cell was added and no net routed again. No register clock pin was over the
+stage's 57 ps slew figure at either corner. The swap step took 9 minutes and the repair step 8,
+most of it reading the design and the SPEF.
 
 A separate trial on the platform's small ``gcd`` design looked into the ECO's repair with new cells,
 which is off in the flow because an earlier trial stopped with DRT-0206. That stop came from the
@@ -295,12 +340,147 @@ ECO between (51 nets on ``gcd``). The stage as committed extracts in a session o
 ``gcd`` its repair inserted 19 hold buffers, resized two cells and routed again to no violations. It
 has not been tried on this block.
 
+First whole sign-off: data slew
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the database of that ECO (flow of 5e3386f) passed hold at
+every corner in both modes (+5.2 ps at FF, +8.4 ps at SS), setup at SS (+5.1 ps), clock slew at TT
+(36.0 ps), the drop (VDD 1.94%, VSS 1.47%), lvs (7 of 7) and drc (3 of 3). Its verdict was SIGNOFF
+FAIL on two kinds of item: the five pending rows of Run 10, under which nothing failed any more
+("nothing fails under the pending row ...: remove the row"), and a check that Run 10 had passed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1747 s
+           fail slew/func/SS: 3 pins over; worst g_bank[2].u_bank_port/place35856/A 0.3409 ns (at most 0.32), g_bank[1].u_bank_port/read_data[17]$_DFF_P_/D 0.3282 ns (at most 0.32)
+
+The three pins were on two nets of long wire that global route's estimate had under-counted: a scan
+flip-flop of bank 2's read register (``read_data[232]``, SDFHx1) drives 22.6 fF of wire to a buffer
+65 um away, and a hold buffer (``hold44173``, HB4xp67) stands 70 um from bank 1's ``read_data[17]``
+with 16.5 fF of wire between. The ECO stage judged only setup, hold and clock slew. Its swap step
+now also reads every pin over its Liberty slew limit at either corner, swaps the pin's driver to a
+faster flavour while the pin stays over, and refuses any swap (for hold too) that adds a pin over its
+limit (b951ea4). The stage read the same figures as sign-off, to the hundredth of a picosecond, and
+two swaps cleared all three pins:
+
+.. code-block:: text
+
+   eco: g_bank[2].u_bank_port/read_data[232]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL (slew 340.92 ps against 320.00 ps at g_bank[2].u_bank_port/place35856/A): worst setup 5.1, hold 5.0 ps; below the margins 0, 0; 2 slew pins
+   eco: hold44173 HB4xp67_ASAP7_75t_L -> HB4xp67_ASAP7_75t_SL (slew 328.17 ps against 320.00 ps at g_bank[1].u_bank_port/read_data[17]$_DFF_P_/D): worst setup 5.1, hold 5.0 ps; below the margins 0, 0; 0 slew pins
+   eco: 0 clock drivers, 2 data-slew drivers and 58 data cells swapped to another Vt flavour
+   eco: after the Vt swaps, slew: 0 pins over their limit
+
+That run was stopped before its own checks, once its sign-off verdict was known, so that the whole
+run below could start on the mended database.
+
+Sign-off
+--------
+
+The whole ``make signoff SIGNOFF_ARGS=--record`` then ran on the flow of b951ea4 with the pending
+file removed (committed as 3945c6f). ``make`` rebuilt the ECO's swap and repair steps, the finish
+and the stream-out, and ran the sign-off run and the project's own checks on that database
+(20:28 to 22:05 for the sign-off run, finish included):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1343 s
+   PASS  slack        36 of 36 items passed, 1359 s
+   PASS  ir           2 of 2 items passed, 2224 s
+   PASS  clocks       16 of 16 items passed, 3011 s
+   PASS  drc          3 of 3 items passed, 3962 s
+   PASS  routing      6 of 6 items passed, 4750 s
+   SIGNOFF PASS jungfrau_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The closest margins are thin. Setup at SS is +5.1 ps (``g_lane[0]``'s multiplier,
+``operand_a[2][2]`` to ``product_low[1][23]``), hold at FF +5.2 ps (a scan link from lane 1's
+``report_sums[23]`` to the angle unit), hold at SS +8.4 ps (bank 5's SRAM output into its read
+register), and data slew 318.3 ps at SS on another pin of bank 2's read buses and 316.9 ps at FF on a
+scan-enable pin of lane 0, against 320 ps. Nothing was tuned against sign-off's figures beyond the
+ECO's 5 ps margins and the slew limit itself.
+
+Before and after
+----------------
+
+Run 10's column is its whole sign-off run (d5b5a1e); Run 11's is the whole run above.
+
+====================================== ========================= =========================
+item (limit)                           Run 10                    Run 11
+====================================== ========================= =========================
+verdict                                SIGNOFF FAIL              SIGNOFF PASS
+setup at SS (0 ps)                     +1.2 ps                   +5.1 ps
+hold at FF, both modes (0 ps)          -1.0 ps, 1 endpoint       +5.2 ps
+hold at SS                             +9.8 ps                   +8.4 ps
+clock slew at TT (60 ps)               60.6 ps, 5 pins           36.0 ps
+port register skew at SS, func (50)    46.8 ps                   27.4 ps
+data slew at SS (320 ps)               passed                    318.3 ps
+VDD drop (3%)                          4.65%, 32.5 mV            1.94%, 13.6 mV
+VSS drop (3%)                          2.73%, 19.1 mV            1.47%, 10.3 mV
+lvs, drc on the final GDS              fail (SRAM-Vt cells)      7 of 7, 3 of 3
+power (workload, TT)                   84.5 mW                   86.4 mW
+signal wire                            1,305,048 um              1,302,402 um
+cell area                              20,430 um2                20,738 um2
+hold buffers in the final database     11,113                    2,593 (ECO added none)
+====================================== ========================= =========================
+
+The VDD drop's worst node moved from bank 0's SRAM to the clock buffers near the east banks' centre
+(``bank_clock_buffer_6``, 214.8, 224.4 um), with the SRAMs at 5.7 to 10.8 mV; the maps are
+``r11_ir_VDD.png`` and ``r11_ir_VSS.png``, and the placement by unit is ``r11_layout_units.png``.
+
+Own checks on the final database
+--------------------------------
+
+The project's own scripts read the same ``6_final.odb`` and sign-off's SPEF of each corner (views
+copy them):
+
+========================================== ===========================================================
+check                                      result
+========================================== ===========================================================
+scan shift (``make scan-shift``)           16 of 16 chains, 18,576 scan flip-flops, none off a chain
+four-state reset simulation                passed: every control output known after reset
+floorplan targets, placed targets          43 of 43 and 63 of 63; SLVT 4.1% of 147,107 logic cells
+clock tree, TT and FF, both modes          12 of 12 and 13 of 13
+clock tree, SS, both modes                 11 of 12: register skew 100.5 ps against 100 ps
+hand-off views (``make views``)            see below
+========================================== ===========================================================
+
+.. code-block:: text
+
+   corner mode  clock registers reg_min reg_max reg_skew SRAM_ps     reg_slew
+   SS     func  clk       18506   444.6   545.2    100.5 323.0-337.9     38.5
+   TT     func  clk       18506   341.8   423.8     82.0 255.0-268.6     36.0
+   FF     func  clk       18506   282.8   360.9     78.1 215.9-229.0     36.3
+   PASS clk SRAM lead: 8 of 8 SRAMs lead their bank's registers by at least 30 ps; least 65.8 ps
+
+The SRAM lead at FF is 65.8 ps (bank 2) to 94.9 ps (bank 1), which closes design review R10, and the
+register clock slew is at most 38.5 ps at SS. The register skew at SS is the one miss: 100.5 ps from
+bank 2's earliest read register (444.6 ps) to the latest gated register (545.2 ps), against the
+target of 100 ps that this record derived from the specification's bound on port registers. The
+tree read 86.7 ps at SS on placement parasitics; the routed wires added 14 ps. Sign-off's own clock
+checks pass (port registers within 27.4 ps of the mean at SS, 50 ps allowed). The miss stays listed
+in the README and in the release notes; its next step is a Vt swap of the leaf drivers of the latest
+registers in the ECO stage, judged with the report's own figure, which costs a new ECO, finish and
+whole sign-off run (about three hours) and was not started in this session.
+
 Stages and where the pass resumes
 ---------------------------------
 
 Rebuilt in the first session: synthesis (stamp change only), floorplan, placement, clock tree
 (twice). Rebuilt in the second: global routing (third run) and detailed routing with fill, on the
-inputs committed at 490e9dc; the flow's files did not change between them. The build cache holds
-``4_cts.odb``, ``5_1_grt.odb`` and ``5_3_fillcell.odb`` of Run 11. The ECO stage (extraction, then the
-Vt swaps) started at the end of the second session and is run again by the next ``make route``,
-which resumes there, followed by ``make finish`` and the whole ``make signoff``.
+inputs committed at 490e9dc; the flow's files did not change between them. The third session
+resumed at the ECO stage: the extraction (5e3386f), the swap and repair steps (twice: 5e3386f, then
+b951ea4 with the slew swaps), the finish, the stream-out and the whole sign-off run. Every stage
+up to detailed routing with fill is Run 11's own, from the saved databases of the earlier sessions.
+
+Release run
+-----------
+
+The release run started at 18:03 in the third session, from an empty build folder and a clean clone
+of f1eae20, with ``make global-route`` (eight threads), and reached global routing at 19:56 with
+exit 0. Its synthesis, placement and clock-tree databases equal Run 11's byte for byte. Its
+global-route log equals Run 11's line for line apart from paths and times (117 setup endpoints and
+98 buffers, 1,469 hold endpoints and 1,636 hold buffers, 1,531,584 um), and a dump of both
+databases' instances (name, master, location, orientation) and nets (name, pins, guides) is equal;
+the two files differ in length by 20 bytes, which that dump does not explain. Detailed routing
+needs the whole machine for almost five hours and was not started in this session; the release run
+resumes there from the same folder on the release commit, whose files up to global routing are
+those of f1eae20.

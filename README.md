@@ -6,20 +6,20 @@ SRAM bank, and runs a pool of estimator lanes that descramble each transmitter's
 remove its timing and frequency offsets, and interpolate the channel over its subchannels. It is one flat
 ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 MHz APB clock.
 
-![Final placement of Run 10 by unit](runs/r10_layout_units.png)
+![Final placement of Run 11 by unit](runs/r11_layout_units.png)
 
-The block is **not signed off**. Run 10, the last whole sign-off run, passes 23 checks and misses
-hold at FF (-1.0 ps on one descriptor input), clock slew at TT (60.6 ps against 60 ps on five pins)
-and the VDD drop (4.65% against 3%); those rows stand in `signoff/pending`. Run 11 is one pass from
-the floorplan with the fix of each miss at its cause. It is routed: global routing met its 10 ps
-setup and hold margins with no overflow, and detailed routing ended with no violations (4 h 47 min,
-peak 47.8 GB of the machine's 49.5 GB). On the flow's own extraction the routed database reads
-+5.1 ps of setup and -19.3 ps of hold, mostly on FFT and descriptor input registers, before the ECO
-stage's Vt swaps, which had not finished when the session ended (`runs/r11_closure_pass.rst`).
-Before routing, the grid and feed points gave VDD 1.53% and VSS 1.17%, and the rebuilt tree 86.7 ps
-of register skew, 35.1 ps of register clock slew at SS and at least 65.3 ps of SRAM lead at FF
-(estimates). Its ECO, finish and whole sign-off run come next, so every figure below marked Run 10
-is still the signed-off state.
+The block is **signed off**: Run 11's whole `make signoff` gave SIGNOFF PASS at `jungfrau_ce` in
+both modes (28 checks pass; frozen, antenna, rebuilt, levels, faults and record have nothing to
+judge), on the flow of commit 3945c6f (`runs/r11_closure_pass.rst`). Run 11 is one pass from the
+floorplan with a fix for each of Run 10's misses at its cause: the power grid and its feed points,
+the clock tree's leaf clusters and branch balancing, the repair margins of each stage, and an ECO
+stage that reads the routed parasitics and constraints as sign-off does. Its margins are thin:
++5.1 ps of setup at SS, +5.2 ps of hold at FF, and data slew 318.3 ps against 320 ps at SS. One of
+the project's own checks misses on the same database: the clock-tree report's register skew at SS,
+100.5 ps against the project's 100 ps target (sign-off's own bound on port registers passes). The
+release run, a whole `make signoff` from an empty build folder, has reached global routing, where its
+databases equal Run 11's; its detailed routing and the rest are still to run, so release 1.0 is not
+yet made (`doc/release.rst`).
 
 ## RTL freeze
 
@@ -39,11 +39,11 @@ of a working session.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst setup slack +1.2 ps at SS, +92.7 ps at TT, +131.1 ps at FF, sign-off's extraction of the final database | Run 10, d5b5a1e |
-| hold at FF, 8 ps uncertainty | no negative slack | -1.0 ps on 1 of 39,417 endpoints (`desc_data[35]` into the descriptor queue), both modes; SS +9.8 ps, TT +10.3 ps; Run 09 was -8.1 ps on 10 | Run 10, d5b5a1e, open (signoff/pending) |
-| clock slew at register clock pins | at most 60 ps at TT | 60.6 ps on 5 of 18,583 pins (lane 1's `beat_symbol`, lane 2's `operand_symbol_first`), whose leaf wires run up to 79 um (Run 10, open in signoff/pending); Run 11's tree before routing: 35.1 ps at SS, 28.5 ps at TT (estimate) | Run 10, d5b5a1e; Run 11, 67834cb |
-| register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | Run 10 routed: 130.9 ps at SS; Run 11's tree before routing: 86.7 ps at SS, 61.2 ps at FF, gated and plain branch means 6.5 ps apart (estimate) | Run 10, d5b5a1e; Run 11, 67834cb |
-| SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | Run 10: 23.5 ps for bank 0, 29.0 ps for bank 2, 44 to 78 ps for the rest (final SPEF); Run 11's tree before routing: at least 65.3 ps (estimate) | Run 10, d5b5a1e, open; Run 11, 67834cb |
+| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst setup slack +5.1 ps at SS, +127.2 ps at TT, +179.9 ps at FF, sign-off's extraction of the final database, both modes (Run 10: +1.2 ps at SS) | Run 11, 3945c6f |
+| hold at FF, 8 ps uncertainty | no negative slack | +5.2 ps at FF (a scan link from lane 1 into the angle unit), +8.4 ps at SS, +12.2 ps at TT, both modes; the ECO stage keeps 5 ps and read the same parasitics and port budgets as sign-off (Run 10: -1.0 ps on `desc_data[35]`) | Run 11, 3945c6f |
+| clock slew at register clock pins | at most 60 ps at TT | 36.0 ps at TT on 18,583 pins, none over (Run 10: 60.6 ps on 5 pins) | Run 11, 3945c6f |
+| register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | **missed at SS**: 100.5 ps over 18,506 registers (444.6 to 545.2 ps), 82.0 ps at TT, 78.1 ps at FF (`make clock-tree`, sign-off's parasitics); sign-off's own bound on port registers passes, 27.4 ps at SS; Run 10: 130.9 ps at SS | Run 11, 3945c6f, open |
+| SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 65.8 ps (bank 2) to 94.9 ps (bank 1) at FF (Run 10: 23.5 ps for bank 0) | Run 11, 3945c6f |
 | global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers | Run 11, 490e9dc |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
@@ -55,11 +55,11 @@ of a working session.
 | outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.4% | Run 06, 8f19afb |
 | keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, blockages on M1 to M4 | Run 06, 8f19afb |
 | pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
-| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73; `make scan-shift` shifts a pattern through all 16 on the final netlist | Run 06, 8f19afb; Run 10, d5b5a1e |
-| SLVT share | at most 25% of cells | 1.9% of 145,304 logic cells (fill, decap and tap left out) | Run 10, d5b5a1e, counted at 691db86 |
-| routing layers | signals on M1 to M7, M8 and M9 for power | 1,305,048 um of signal wire on M2 to M7, none on M8 or M9; 0 router violations after 5 iterations, 0 antenna violations (Run 09); sign-off's routing check passes 6 of 6 with the router's 235,043 patches kept (Run 10) | Run 09, 5d24327; Run 10, d5b5a1e |
-| static IR drop | 3% per rail, 4 mW per SRAM | Run 10: VDD 4.65% (32.5 mV) at bank 0's SRAM, VSS 2.73%, sign-off's `ir` (open in signoff/pending); Run 11's grid on the placed database: VDD 1.53%, VSS 1.17% (`scripts/ir_placed.tcl`, estimate) | Run 10, d5b5a1e; Run 11, ef33054 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (routing among them); slack fails on hold at FF (-1.0 ps, 1 endpoint); clocks (slew at TT) and ir (VDD) open; lvs and drc fail only on four SRAM-Vt cells misplaced in the GDS, and on the GDS streamed again with their LEF a scratch run gives lvs 7 of 7 and drc 3 of 3. Own checks on the final database: views 10 of 10, scan shift 16 of 16, reset check, floorplan targets 43 and 62 of 62 pass; the clock-tree report fails on the SRAM lead of banks 0 and 2 | Run 10, d5b5a1e and 17d8443, open (signoff/pending) |
+| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73; `make scan-shift` shifts a pattern through all 16 on the final netlist (16 of 16) | Run 06, 8f19afb; Run 11, 3945c6f |
+| SLVT share | at most 25% of cells | 4.1% of 147,107 logic cells (5,968 SLVT; fill, decap and tap left out) | Run 11, 3945c6f |
+| routing layers | signals on M1 to M7, M8 and M9 for power | 1,302,403 um of signal wire on M2 to M7 (M3 431,401 um, M4 270,752, M2 244,048, M5 175,423, M6 150,649, M7 30,129), none on M1, M8 or M9; 0 router violations after 6 iterations; sign-off's routing check 6 of 6 | Run 11, 3945c6f |
+| static IR drop | 3% per rail, 4 mW per SRAM | VDD 1.94% (13.6 mV) at a bank clock buffer near the east banks, VSS 1.47% (10.3 mV), sign-off's `ir` at the 36 feed points of each rail (Run 10: VDD 4.65%); maps `runs/r11_ir_VDD.png`, `runs/r11_ir_VSS.png` | Run 11, 3945c6f |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass in both modes at SS, TT and FF, lvs 7 of 7 and drc 3 of 3 on the final GDS among them. Own checks on the same database: scan shift 16 of 16, reset check, floorplan targets 43 of 43 and placed targets 63 of 63 pass; the clock-tree report passes at TT and FF and fails at SS on register skew (100.5 ps against 100) | Run 11, 3945c6f; register skew open |
 
 ## Using the repository
 
