@@ -391,6 +391,11 @@ and the stream-out, and ran the sign-off run and the project's own checks on tha
    PASS  routing      6 of 6 items passed, 4750 s
    SIGNOFF PASS jungfrau_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The ECO stage's SPEF and sign-off's SS SPEF of this run differ, once the hierarchy divider and its
+escaping are written alike, in 120 lines, all ``*D`` cell names of the 60 cells that the swaps changed
+(compared with ``diff``); every resistance and capacitance is the same, so the stage's parasitics are
+sign-off's.
+
 The closest margins are thin. Setup at SS is +5.1 ps (``g_lane[0]``'s multiplier,
 ``operand_a[2][2]`` to ``product_low[1][23]``), hold at FF +5.2 ps (a scan link from lane 1's
 ``report_sums[23]`` to the angle unit), hold at SS +8.4 ps (bank 5's SRAM output into its read
@@ -440,7 +445,8 @@ four-state reset simulation                passed: every control output known af
 floorplan targets, placed targets          43 of 43 and 63 of 63; SLVT 4.1% of 147,107 logic cells
 clock tree, TT and FF, both modes          12 of 12 and 13 of 13
 clock tree, SS, both modes                 11 of 12: register skew 100.5 ps against 100 ps
-hand-off views (``make views``)            see below
+hand-off views (``make views``)            abstract 16 of 16, layout 10 of 10, timing and model
+                                           sessions of each corner and mode all pass
 ========================================== ===========================================================
 
 .. code-block:: text
@@ -460,6 +466,33 @@ checks pass (port registers within 27.4 ps of the mean at SS, 50 ps allowed). Th
 in the README and in the release notes; its next step is a Vt swap of the leaf drivers of the latest
 registers in the ECO stage, judged with the report's own figure, which costs a new ECO, finish and
 whole sign-off run (about three hours) and was not started in this session.
+
+Hand-off views
+--------------
+
+``make views``, run by the whole ``make signoff``, wrote the views of the final database into
+``build/jungfrau_ce/views`` (abstract, netlists, sign-off's SPEF of each corner, the SDC and Liberty
+of each corner and mode, and the path reports at SS and FF). Excerpt of the timing sessions' path
+summary, functional mode:
+
+.. code-block:: text
+
+   views_timing_SS_func.log
+   PASS paths clk to clk: setup +5.1 ps, hold +8.4 ps
+   PASS paths fft_ in: setup +196.2 ps, hold +45.1 ps
+   PASS paths desc_ in: setup +251.7 ps, hold +46.6 ps
+   PASS paths est_ in: setup +22.2 ps, hold +109.3 ps
+   PASS paths est_ out: setup +196.6 ps, hold +103.7 ps
+   PASS paths SRAM out: setup +579.0 ps, hold +8.4 ps
+   views_timing_FF_func.log
+   PASS paths clk to clk: setup +179.9 ps, hold +5.2 ps
+   PASS paths fft_ in: setup +351.8 ps, hold +5.5 ps
+   PASS paths desc_ in: setup +402.1 ps, hold +5.9 ps
+   PASS paths scan_ in: setup +402.8 ps, hold +8.6 ps
+   PASS paths SRAM out: setup +595.2 ps, hold +78.5 ps
+
+The FFT and descriptor inputs keep 5.5 and 5.9 ps of hold at FF, the class that Run 10 missed. The
+slacks equal sign-off's figures of the same run (setup +5.1 ps at SS, hold +5.2 ps at FF).
 
 Stages and where the pass resumes
 ---------------------------------
