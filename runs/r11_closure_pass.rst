@@ -462,10 +462,16 @@ register clock slew is at most 38.5 ps at SS. The register skew at SS is the one
 bank 2's earliest read register (444.6 ps) to the latest gated register (545.2 ps), against the
 target of 100 ps that this record derived from the specification's bound on port registers. The
 tree read 86.7 ps at SS on placement parasitics; the routed wires added 14 ps. Sign-off's own clock
-checks pass (port registers within 27.4 ps of the mean at SS, 50 ps allowed). The miss stays listed
-in the README and in the release notes; its next step is a Vt swap of the leaf drivers of the latest
-registers in the ECO stage, judged with the report's own figure, which costs a new ECO, finish and
-whole sign-off run (about three hours) and was not started in this session.
+checks pass (port registers within 27.4 ps of the mean at SS, 50 ps allowed). A probe on the same
+database and parasitics listed the register arrivals at SS: the skew rests on a few registers at
+each end. Bank 0's read registers behind two single-register BUFx4 leaves that the balancing step
+added for far registers (``clock_leaf_2338241`` and ``clock_leaf_2438242``, 543.1 to 545.2 ps, 7
+registers over 540 ps) are the latest, and bank 2's ``read_data[221]`` behind another such leaf
+(``clock_leaf_2638244``, 444.6 ps) is the earliest; the next register is 5.6 ps later. The miss stays
+listed in the README and in the release notes. Its next step is in the ECO stage: a faster flavour
+for the latest registers' leaf drivers and a slower one for the earliest's, judged with the
+report's own figure, which costs a new ECO, finish and whole sign-off run (about three hours) and
+was not started in this session.
 
 Hand-off views
 --------------
