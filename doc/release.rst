@@ -9,7 +9,8 @@ views that ``make views`` writes from the final database.
 Run 11's whole sign-off run gave SIGNOFF PASS at ``jungfrau_ce`` in both modes on the flow of
 commit 3945c6f, and the hand-off views below come from that final database. Release 1.0 itself is
 not yet made: its release run, a whole ``make signoff`` from an empty build folder, has reached
-global routing, where its databases equal Run 11's, and its detailed routing, ECO, finish and
+global routing, where its databases hold the same cells, places and nets as Run 11's, and its
+detailed routing, ECO, finish and
 sign-off are still to run. One of the project's own checks misses on Run 11's database (the
 register skew at SS, last table below). Each figure here names the run that made it, so that the
 release run's figures can take their place without a change to the text.
@@ -96,8 +97,8 @@ These items stand against release 1.0, and none of them is waived.
 ============================ ==============================================================================
 item                         cause and next step
 ============================ ==============================================================================
-release run                  a whole ``make signoff`` from an empty build folder; at global routing, equal
-                             to Run 11 there. Detailed routing takes the whole machine for about five hours.
+release run                  a whole ``make signoff`` from an empty build folder; at global routing, with
+                             the same cells, places and nets as Run 11 there. Detailed routing takes the whole machine for about five hours.
 register skew at SS          100.5 ps over 18,506 registers against the project's 100 ps target (``make
                              clock-tree``; 82.0 ps at TT, 78.1 ps at FF). Sign-off's port-register bound
                              passes. Next: speed up the leaf drivers of the latest registers in the ECO.

@@ -17,8 +17,9 @@ stage that reads the routed parasitics and constraints as sign-off does. Its mar
 +5.1 ps of setup at SS, +5.2 ps of hold at FF, and data slew 318.3 ps against 320 ps at SS. One of
 the project's own checks misses on the same database: the clock-tree report's register skew at SS,
 100.5 ps against the project's 100 ps target (sign-off's own bound on port registers passes). The
-release run, a whole `make signoff` from an empty build folder, has reached global routing, where its
-databases equal Run 11's; its detailed routing and the rest are still to run, so release 1.0 is not
+release run, a whole `make signoff` from an empty build folder, has reached global routing: its
+databases up to the clock tree equal Run 11's byte for byte, and its global-route database holds the
+same cells, places and nets; its detailed routing and the rest are still to run, so release 1.0 is not
 yet made (`doc/release.rst`).
 
 ## RTL freeze
