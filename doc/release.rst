@@ -98,7 +98,8 @@ These items stand against release 1.0, and none of them is waived.
 item                         cause and next step
 ============================ ==============================================================================
 release run                  a whole ``make signoff`` from an empty build folder; at global routing, with
-                             the same cells, places and nets as Run 11 there. Detailed routing takes the whole machine for about five hours.
+                             the same cells, places and nets as Run 11 there. Detailed routing takes the
+                             whole machine for about five hours.
 register skew at SS          100.5 ps over 18,506 registers against the project's 100 ps target (``make
                              clock-tree``; 82.0 ps at TT, 78.1 ps at FF). Sign-off's port-register bound
                              passes. Next: speed up the leaf drivers of the latest registers in the ECO.
