@@ -435,7 +435,10 @@ Own checks on the final database
 --------------------------------
 
 The project's own scripts read the same ``6_final.odb`` and sign-off's SPEF of each corner (views
-copy them):
+copy them). The whole ``make signoff`` ran them after the sign-off run and ended at 23:03 with exit
+status 2, from the clock-tree report at SS alone (``make: clock_tree_SS_func failed``); scan shift,
+the reset check, the floorplan and placed targets and the clock tree at SS, TT and FF were also run
+in a second ``make`` beside it while the views were written, with the same results:
 
 ========================================== ===========================================================
 check                                      result
