@@ -115,6 +115,69 @@ dict for {inst pins} $drivers {
   }
 }
 
+# Register skew: the project holds the registers of clk within 100 ps of each other at every corner
+# (make clock-tree, which takes each register's arrival midway between early and late at one
+# corner). This session has both corners loaded, so a pin's late arrival is the slow corner's, with
+# the functional constraints' 5% late derate on it. On Run 11's routed database those late arrivals
+# spread over 107.3 ps where the report read 100.5 ps at SS: bank 0's latest read registers behind
+# two BUFx4 far-register leaves, and bank 2's earliest behind two others. The step aims at 96 ps on
+# the late arrivals, about 90 ps by the report's measure. At each turn it takes the end of the spread
+# whose registers stand further from the next driver's, and swaps that end's leaf driver, faster at
+# the late end and slower at the early end, through the guard of try_swap. A driver is tried once.
+set register_skew_target 96
+proc register_arrivals {} {
+  set rows {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "eco: the clock pin [get_full_name $pin] has [llength $driver] drivers"
+    }
+    lappend rows [list [get_property $pin arrival_max_rise] [get_full_name [get_cells -of_objects $driver]]]
+  }
+  if {[llength $rows] < 2} {
+    error "eco: [llength $rows] register clock pins of clk found"
+  }
+  lsort -real -index 0 $rows
+}
+# The gap between an end's driver and the nearest register of another driver, from that end
+proc end_gap {rows} {
+  lassign [lindex $rows 0] arrival driver
+  foreach row $rows {
+    if {[lindex $row 1] ne $driver} {
+      return [expr {abs([lindex $row 0] - $arrival)}]
+    }
+  }
+  return 0
+}
+set skew_swaps 0
+set skew_tried {}
+set rows [register_arrivals]
+set skew_start [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
+while {[set skew [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]] > $register_skew_target} {
+  set ends {}
+  foreach {rows_from step} [list [lreverse $rows] -1 $rows 1] {
+    set driver [lindex $rows_from 0 1]
+    set twin [vt_twin [get_property [cell_of $driver] ref_name] $step]
+    if {$driver ni $skew_tried && $twin ne ""} {
+      lappend ends [list [end_gap $rows_from] $driver $twin [expr {$step < 0 ? "late" : "early"}]]
+    }
+  }
+  if {![llength $ends]} {
+    puts [format "eco: register skew %.1f ps on late arrivals; no untried driver with a twin at either end" $skew]
+    break
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $ends] 0] gap driver twin end
+  lappend skew_tried $driver
+  incr skew_swaps [try_swap $driver $twin [format "register skew %.1f ps, %s end" $skew $end]]
+  set rows [register_arrivals]
+}
+puts [format "eco: register skew on late arrivals at the slow corner %.1f ps, from %.1f ps, with %d leaf drivers swapped (aim %s ps)" \
+  [expr {[lindex $rows end 0] - [lindex $rows 0 0]}] $skew_start $skew_swaps $register_skew_target]
+
 # Hold: slower flavours of the data path's cells on each missing path, short of its end, and of the
 # launching scan flip-flop when they are not enough
 set hold_swaps 0
@@ -221,4 +284,4 @@ dict for {name figures} [slew_violators] {
 }
 puts "eco: $data_slew_swaps drivers swapped for data slew; [llength $slew_left] pins still over their limit: $slew_left"
 
-puts "eco: $slew_swaps clock drivers, $data_slew_swaps data-slew drivers and $hold_swaps data cells swapped to another Vt flavour"
+puts "eco: $slew_swaps clock drivers for slew, $skew_swaps for register skew, $data_slew_swaps data-slew drivers and $hold_swaps data cells swapped to another Vt flavour"
