@@ -19,8 +19,12 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 09    5d24327   detailed route          +1.2      0          -8.1   n/a       0     n/a               r09_detailed_route.rst
 10    d5b5a1e   ECO, finish, sign-off   +1.2      0          -1.0   n/a       0     n/a               r10_eco_vt_swaps.rst
 11    3945c6f   ECO, finish, sign-off   +5.1      0          +5.2   0         0     20,738, 49.6%     r11_closure_pass.rst
+13    b8809fb   ECO, finish, sign-off   +5.1      0          +5.2   0         0     20,738, 49.6%     r13_register_skew.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
 checks and have no layout. Run 11's row is its whole sign-off run, SIGNOFF PASS, on the flow of
-3945c6f; its overflow is global route's.
+3945c6f; its overflow is global route's. Run 13 resumed from Run 11's saved databases at the ECO
+stage, with a register-skew step added (b8809fb): SIGNOFF PASS again, and every own check passes on
+its database, the clock-tree report's register skew at SS among them (88.2 ps against 100 ps); its
+overflow is Run 11's global route.

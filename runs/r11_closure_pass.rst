@@ -474,7 +474,8 @@ registers over 540 ps) are the latest, and bank 2's ``read_data[221]`` behind an
 listed in the README and in the release notes. Its next step is in the ECO stage: a faster flavour
 for the latest registers' leaf drivers and a slower one for the earliest's, judged with the
 report's own figure, which costs a new ECO, finish and whole sign-off run (about three hours) and
-was not started in this session.
+was not started in this session. Run 13 took that step on this run's saved databases: the
+register skew at SS is 88.2 ps there, and every own check passes (``r13_register_skew.rst``).
 
 Hand-off views
 --------------

@@ -8,7 +8,7 @@ jungfrau_ce,exceptions,12
 jungfrau_ce,hold_slack_ns,0.005177
 jungfrau_ce,max_delays_ns,1
 jungfrau_ce,period_ns,1
-jungfrau_ce,power_mw,86.4475
+jungfrau_ce,power_mw,86.4476
 jungfrau_ce,setup_slack_ns,0.00505
 jungfrau_ce,synth_cells,128849
 jungfrau_ce,timed_endpoints,79286
