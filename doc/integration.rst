@@ -1,14 +1,15 @@
 Jungfrau-CE integration
 =======================
 
-Jungfrau-CE is placed in the modem as one hard block of 300.2 um square. It holds 145,304 logic cells
+Jungfrau-CE is placed in the modem as one hard block of 300.2 um square. It holds 147,107 logic cells
 and eight ``fakeram7_256x256`` SRAMs, runs its core on ``clk`` at 1.0 GHz and its configuration
-registers on ``apb_clk`` at 100 MHz, and takes its power from your M8 and M9 grid. The block is not
-signed off, and its open items stand in the release notes (Jungfrau-CE release 1.0, Open items).
+registers on ``apb_clk`` at 100 MHz, and takes its power from your M8 and M9 grid. The block is
+signed off (SIGNOFF PASS, Run 13); release 1.0 is not yet made, and its open items stand in the
+release notes (Jungfrau-CE release 1.0, Open items).
 
-The figures in these notes come from Run 10's final database (the routing of Run 09, the ECO and
-finish of commit d5b5a1e) and from the views that ``make views`` wrote from it on commit 8a98f07.
-A figure from another run names that run. Sign-off figures are those of Run 10's whole sign-off run.
+The figures in these notes come from Run 13's final database (the routing of Run 11, the ECO and
+finish of commit b8809fb) and from the views that ``make views`` wrote from it in the same run. A
+figure from another run names that run. Sign-off figures are those of Run 13's whole sign-off run.
 
 Views
 -----
@@ -135,26 +136,28 @@ y = 33.41 + 50k um (36 each, ``signoff/power_sources.toml``). Place your bumps t
 bumps stood by rule between the M8 straps of their rail, and current ran up to 19 um along M9 to the
 next one, which was most of its VDD drop. The figures so far:
 
-==== ============================ ============================== =================================
-rail Run 10, routed, sign-off     Run 11, placed, estimate       limit
-==== ============================ ============================== =================================
-VDD  4.65% (32.5 mV), bank 0      1.53% (10.7 mV), bank 4        3% per rail
-VSS  2.73% (19.1 mV)              1.17% (8.2 mV), bank 3         3% per rail
-==== ============================ ============================== =================================
+==== ========================== ============================ ==================================== ==============
+rail Run 10, routed, sign-off   Run 11, placed, estimate     Run 13, routed, sign-off             limit
+==== ========================== ============================ ==================================== ==============
+VDD  4.65% (32.5 mV), bank 0    1.53% (10.7 mV), bank 4      1.94% (13.6 mV), a bank clock buffer 3% per rail
+                                                             near the east banks
+VSS  2.73% (19.1 mV)            1.17% (8.2 mV), bank 3       1.47% (10.3 mV), beside it           3% per rail
+==== ========================== ============================ ==================================== ==============
 
 Run 11's figures come from ``scripts/ir_placed.tcl`` on the placed database, with Run 10's power
 per instance (72.2 mW, since the clock tree and hold buffers are not yet placed), and are
-estimates. That script gave sign-off's own Run 10 figures to within 0.01 points. Sign-off's ``ir``
-check needs the routed design and has not been run on Run 11.
+estimates. That script gave sign-off's own Run 10 figures to within 0.01 points. Run 13's are
+sign-off's ``ir`` check on the final database at the same feed points (Run 11's routed database gave
+the same figures); the SRAMs there drop 5.7 to 10.8 mV on VDD.
 
 These drops are the block's alone, from ideal feed points. Your grid's drop to those points adds to
 them, because the drops of the levels add, and the specification's 3% must be shared between the
-levels. Run 10's VDD drop exceeded the whole 3% and stays an open item until a routed run passes.
+levels: the block leaves you 1.06 points on VDD and 1.53 on VSS.
 
 The power behind these figures is an estimate. Each SRAM was given the 4 mW a bank assumed for the
-drop analysis on top of its own power from the typical-only SRAM Liberty (2.85 mW at the workload),
-6.85 mW in all. The block's total at TT on the testbench's sustained workload was 84.5 mW (estimate,
-Run 10), of which 54.8 mW was the SRAMs' and 1.25 mW leakage.
+drop analysis on top of its own power from the typical-only SRAM Liberty. The block's total at TT on
+the testbench's sustained workload is 86.4 mW (estimate, Run 13), of which 54.7 mW is the SRAMs' and
+1.28 mW leakage.
 
 Clocks
 ------
@@ -166,23 +169,27 @@ drop its hold check. Do not balance the two trees against each other.
 
 Each clock enters at its south pin and has its own tree inside the block. The insertion delays
 below are the clock's arrival at the register clock pins, midway between early and late, counted
-from the clock pin. The spread is the difference between the latest and the earliest register. The
-eight SRAM clocks are taken early on purpose, so that the SRAMs' hold needs no buffers on their
-inputs (Jungfrau-CE specification, Clocks, scan and clock gating). Both modes give the same figures.
+from the clock pin, on the final database with sign-off's parasitics (``make clock-tree``, Run 13,
+b8809fb). The skew is the difference between the latest and the earliest register; the eight SRAMs
+are not registers here, since their clocks are taken early on purpose, so that the SRAMs' hold needs
+no buffers on their inputs (Jungfrau-CE specification, Clocks, scan and clock gating). Each SRAM's
+clock leads its bank's earliest register by 69.1 ps at least at FF. Both modes give the same
+figures.
 
 ====== ======== ========= ============= ============== ============= ========== ==================
-corner clock    registers earliest (ps) mean (ps)      latest (ps)   spread     SRAM clocks (ps)
+corner clock    registers earliest (ps) mean (ps)      latest (ps)   skew (ps)  SRAM clocks (ps)
 ====== ======== ========= ============= ============== ============= ========== ==================
-SS     clk      18,514    247.7         417.6          482.7         235.1      247.7 to 318.6
-TT     clk      18,514    208.0         324.8          375.5         167.5      208.0 to 252.2
-FF     clk      18,514    180.7         272.2          315.3         134.6      180.7 to 214.0
-SS     apb_clk  77        139.3         142.5          144.4         5.0        none
-TT     apb_clk  77        103.2         107.4          109.6         6.4        none
-FF     apb_clk  77        82.7          87.4           89.9          7.2        none
+SS     clk      18,506    451.6         490.9          539.8         88.2       323.0 to 337.9
+TT     clk      18,506    347.6         378.0          423.8         76.2       255.0 to 268.6
+FF     clk      18,506    286.5         313.8          360.9         74.4       215.9 to 229.0
+SS     apb_clk  77        139.4         142.6          144.4         5.0        none
+TT     apb_clk  77        103.3         107.4          109.7         6.4        none
+FF     apb_clk  77        82.7          87.5           90.0          7.3        none
 ====== ======== ========= ============= ============== ============= ========== ==================
 
-Sign-off's own measure of the skew between launching and capturing registers was 130.9 ps, and of
-the skew at the port registers 60.3 ps (Run 10). The Liberty views carry the insertion delay as the
+Sign-off's own measure of the clock skew on the same run is 88.2 ps, and its port registers lie
+within 27.4 ps of the mean at SS in the functional mode (44.5 ps in the shift mode, whose bound is
+500 ps). The Liberty views carry the insertion delay as the
 clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``, so that your tree builder can
 balance your registers against the block's.
 
@@ -218,20 +225,21 @@ The worst slack at each interface, in the functional mode, with these budgets:
 =================================== ================ ================ ===============================================
 interface                           setup at SS (ps) hold at FF (ps)  worst endpoint
 =================================== ================ ================ ===============================================
-``fft_`` inputs                     +195.7           +6.5             extractor input register
-``fft_tready``                      +296.8           +103.8           port
-``desc_`` inputs                    +264.4           -1.0             ``u_descriptor_queue/port_data[33]`` (hold)
-``desc_ready``                      +365.4           +82.5            port
-``est_tready``                      +11.4            +69.5            ``est_`` output register load enable (setup)
-``est_`` outputs                    +222.4           +43.4            port
-APB inputs                          +5,439.3         +10.2            APB registers
-APB outputs                         +5,816.1         +48.1            port
-``scan_in``                         +265.5           +3.5             scan input of the first flip-flop
-resets into their synchronizers     +927.4           none             core reset synchronizer
+``fft_`` inputs                     +196.2           +5.5             extractor input register
+``fft_tready``                      +291.3           +94.4            port
+``desc_`` inputs                    +251.7           +5.9             descriptor queue input register
+``desc_ready``                      +374.6           +80.0            port
+``est_tready``                      +22.2            +58.6            ``est_`` output register load enable (setup)
+``est_`` outputs                    +196.6           +52.4            port
+APB inputs                          +5,397.1         +10.0            APB registers
+APB outputs                         +5,811.8         +48.0            port
+``scan_in``                         +259.0           +8.6             scan input of the first flip-flop
+resets into their synchronizers     +907.0           none             core reset synchronizer
 =================================== ================ ================ ===============================================
 
-The hold miss at ``desc_data[35]`` is the open item of the release. ``est_tready`` is the tightest
-setup, because it drives the load enable of the ``est_`` output register within the cycle.
+``est_tready`` is the tightest setup, because it drives the load enable of the ``est_`` output
+register within the cycle. The FFT and descriptor inputs keep about 5 ps of hold at FF, the ECO
+stage's margin: budget no less than the constraints' 0 ps minimum input delay at the top.
 The views' ``reports/timing_summary.rpt`` gives every group, both modes, and the endpoints.
 
 Timing views
@@ -290,7 +298,7 @@ Scan
 
 Every flip-flop but the synchronizers' first stages is a scan flip-flop on one of 16 chains. Chains
 0 to 14 shift on ``clk`` and chain 15 on ``apb_clk``, and no chain mixes clocks. Shift runs at
-100 MHz on both clocks. The lengths below were counted from Run 10's final database by the chain
+100 MHz on both clocks. The lengths below were counted from Run 13's final database by the chain
 tracer of the scan shift test (``tests/scan_shift/scan_chains.tcl``), which follows each chain from
 ``scan_in`` to ``scan_out``. The ASAP7 scan flip-flop has only an inverting output, so a
 chain with an odd number of stages returns its data inverted at ``scan_out``.
@@ -321,22 +329,23 @@ Sign-off's functional comparison holds both at 0 as well. Tie them to 0 in the m
 Threshold flavours
 ------------------
 
-The logic cells of Run 10's final database by flavour. Taps, fill and decap (268,332 cells) and the
+The logic cells of Run 13's final database by flavour. Taps, fill and decap (264,076 cells) and the
 eight SRAMs are not counted.
 
 ============ ========= ===========
 flavour      cells     share
 ============ ========= ===========
-LVT          142,494   98.07%
-SLVT         2,773     1.91%
-RVT          31        0.02%
+LVT          141,084   95.91%
+SLVT         5,970     4.06%
+RVT          47        0.03%
 SRAM Vt      6         less than 0.01%
-all logic    145,304
+all logic    147,107
 ============ ========= ===========
 
-The specification allows at most 25% SLVT. The RVT and SRAM-Vt cells are those that Run 10's ECO
-moved to slower flavours for hold: hold buffers, buffers, three small gates and four launching
-flip-flops.
+The specification allows at most 25% SLVT. Synthesis and the repairs map to LVT and SLVT. The RVT
+and SRAM-Vt cells are those that the ECO stage moved to slower flavours: data-path cells of hold
+misses, hold buffers first, and two clock leaf buffers at the early end of the register spread. It
+moved two leaf buffers at the late end and two data-slew drivers to SLVT.
 
 What was not checked
 --------------------

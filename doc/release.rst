@@ -6,14 +6,14 @@ It contains the RTL, its testbench and reference model, the constraints of each 
 builds the block from the RTL to GDS, the sign-off configuration, the documents, and the hand-off
 views that ``make views`` writes from the final database.
 
-Run 11's whole sign-off run gave SIGNOFF PASS at ``jungfrau_ce`` in both modes on the flow of
-commit 3945c6f, and the hand-off views below come from that final database. Release 1.0 itself is
-not yet made: its release run, a whole ``make signoff`` from an empty build folder, has reached
-global routing, where its databases hold the same cells, places and nets as Run 11's, and its
-detailed routing, ECO, finish and
-sign-off are still to run. One of the project's own checks misses on Run 11's database (the
-register skew at SS, last table below). Each figure here names the run that made it, so that the
-release run's figures can take their place without a change to the text.
+Run 13's whole sign-off run gave SIGNOFF PASS at ``jungfrau_ce`` in both modes on the flow of
+commit b8809fb, every one of the project's own checks passes on the same database, and the hand-off
+views below come from that final database. Run 13 resumed at the ECO stage from Run 11's saved
+databases. Release 1.0 itself is not yet made: its release run, a whole ``make signoff`` from an
+empty build folder, has reached global routing, where its databases hold the same cells, places and
+nets as Run 11's, and its detailed routing, ECO, finish and sign-off are still to run. Each figure
+here names the run that made it, so that the release run's figures can take their place without a
+change to the text.
 
 Contents
 --------
@@ -24,26 +24,27 @@ item                   where                                              state
 RTL                    ``rtl/``, 19 modules, one a file, listed in        frozen at commit c012b4d
                        ``design.json``; ``LANES`` = 3
 reference model        ``model/``, bench vectors in ``tests/cases/``      11 of 11 bench runs bit-exact (bench, c012b4d)
-testbench              ``tb/jungfrau_ce_tb.sv`` with its SRAM model       bench 15 of 15 and gatesim 22 of 22 (Run 11);
+testbench              ``tb/jungfrau_ce_tb.sv`` with its SRAM model       bench 15 of 15 and gatesim 22 of 22 (Run 13);
                                                                           lines and branches 100%, mutants 29 of 30 and 19
                                                                           of 20 (Run 12)
 own checks             ``tests/scan_shift/``, ``tests/reset_xcheck/``,    scan shift 16 of 16 chains, reset check,
-                       ``scripts/``                                       floorplan targets 43 and 63 of 63 pass; the
-                                                                          clock-tree report misses register skew at SS
-                                                                          (Run 11)
+                       ``scripts/``                                       floorplan targets 43 and 63 of 63, clock-tree
+                                                                          report at every corner and mode, views: all
+                                                                          pass (Run 13)
 formal proofs          ``tests/proofs/prove.sh``, ``make proofs``         3 of 3 pass (Run 12, and every CI run); one rests
                                                                           on an unproven assumption (``r12_mutants.rst``)
 constraints            ``flow/constraints/func.sdc`` and                  sdc 21 of 21, constrained 19 of 19, exceptions 3
-                       ``scan_shift.sdc`` for sign-off, ``flow.sdc`` for  of 3 (Run 11)
+                       ``scan_shift.sdc`` for sign-off, ``flow.sdc`` for  of 3 (Run 13)
                        implementation
-flow                   ``Makefile``, ``flow/config.mk``, ``flow/stages/`` Run 11's database was built by the flow in one
-                       and the stage scripts under ``flow/``              pass from the floorplan, over three sessions
-sign-off configuration ``signoff/jungfrau_ce.toml``, its limits and       SIGNOFF PASS (Run 11), nothing pending
+flow                   ``Makefile``, ``flow/config.mk``, ``flow/stages/`` Run 11 built the database in one pass from the
+                       and the stage scripts under ``flow/``              floorplan over three sessions; Run 13 redid
+                                                                          its ECO stage and what follows
+sign-off configuration ``signoff/jungfrau_ce.toml``, its limits and       SIGNOFF PASS (Run 13), nothing pending
                        ``signoff/power_sources.toml``
-documents              the specification, the interface, the design       current for Run 11
+documents              the specification, the interface, the design       current for Run 13
                        review, the integration notes, these notes,
                        ``runs/``
-hand-off views         ``make views``, into ``build/jungfrau_ce/views``   written from Run 11's final database
+hand-off views         ``make views``, into ``build/jungfrau_ce/views``   written from Run 13's final database
 ====================== ================================================== ================================================
 
 Hand-off views
@@ -74,19 +75,21 @@ Results
 ===================== =========================================================== ===============
 figure                value                                                       run
 ===================== =========================================================== ===============
-setup, ``clk``        +5.1 ps at SS, +127.2 ps at TT, +179.9 ps at FF             Run 11
-hold                  +8.4 ps at SS, +12.2 ps at TT, +5.2 ps at FF                Run 11
-scan shift            setup +480.5 ps at SS, hold +5.2 ps at FF                   Run 11
-clock slew            36.0 ps at TT, limit 60 ps                                  Run 11
-data slew             318.3 ps at SS, limit 320 ps                                Run 11
-static IR drop        VDD 1.94%, VSS 1.47%, limit 3% a rail                       Run 11
-power at the workload 86.4 mW at TT, an estimate: the SRAM Liberty is typical     Run 11
+setup, ``clk``        +5.1 ps at SS, +128.8 ps at TT, +179.9 ps at FF             Run 13
+hold                  +8.4 ps at SS, +12.2 ps at TT, +5.2 ps at FF                Run 13
+scan shift            setup +480.5 ps at SS, hold +5.2 ps at FF                   Run 13
+clock slew            36.0 ps at TT, limit 60 ps                                  Run 13
+register skew, clk    88.2 ps at SS, 76.2 ps at TT, 74.4 ps at FF, target 100 ps  Run 13
+SRAM clock lead       69.1 ps at FF at least, target 30 ps                        Run 13
+data slew             318.3 ps at SS, limit 320 ps                                Run 13
+static IR drop        VDD 1.94%, VSS 1.47%, limit 3% a rail                       Run 13
+power at the workload 86.4 mW at TT, an estimate: the SRAM Liberty is typical     Run 13
                       only, and 4 mW a bank is added
-routing               6 of 6; 1,302,403 um of signal wire on M2 to M7             Run 11
-lvs and drc           7 of 7 and 3 of 3 on the final GDS                          Run 11
-function              bench 15 of 15, equiv 6 of 6, crossings 9 of 9, gatesim 22  Run 11
+routing               6 of 6; 1,302,403 um of signal wire on M2 to M7             Run 13
+lvs and drc           7 of 7 and 3 of 3 on the final GDS                          Run 13
+function              bench 15 of 15, equiv 6 of 6, crossings 9 of 9, gatesim 22  Run 13
                       of 22
-size                  147,107 placed cells and 8 SRAMs on a 300.2 um square die   Run 11
+size                  147,107 placed cells and 8 SRAMs on a 300.2 um square die   Run 13
 ===================== =========================================================== ===============
 
 Open items
@@ -98,9 +101,8 @@ These items stand against release 1.0, and none of them is waived.
 item                         cause and next step
 ============================ ==============================================================================
 release run                  a whole ``make signoff`` from an empty build folder; at global routing, with
-                             the same cells, places and nets as Run 11 there. Detailed routing takes the
-                             whole machine for about five hours.
-register skew at SS          100.5 ps over 18,506 registers against the project's 100 ps target (``make
-                             clock-tree``; 82.0 ps at TT, 78.1 ps at FF). Sign-off's port-register bound
-                             passes. Next: speed up the leaf drivers of the latest registers in the ECO.
+                             the same cells, places and nets as Run 11 there, on a clone brought to
+                             b8809fb, whose changes no stage up to global routing reads. Detailed routing
+                             takes the whole machine for about five hours, and the rest about two and a
+                             half.
 ============================ ==============================================================================

@@ -8,19 +8,21 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 
 ![Final placement of Run 11 by unit](runs/r11_layout_units.png)
 
-The block is **signed off**: Run 11's whole `make signoff` gave SIGNOFF PASS at `jungfrau_ce` in
+The block is **signed off**: Run 13's whole `make signoff` gave SIGNOFF PASS at `jungfrau_ce` in
 both modes (28 checks pass; frozen, antenna, rebuilt, levels, faults and record have nothing to
-judge), on the flow of commit 3945c6f (`runs/r11_closure_pass.rst`). Run 11 is one pass from the
-floorplan with a fix for each of Run 10's misses at its cause: the power grid and its feed points,
-the clock tree's leaf clusters and branch balancing, the repair margins of each stage, and an ECO
-stage that reads the routed parasitics and constraints as sign-off does. Its margins are thin:
-+5.1 ps of setup at SS, +5.2 ps of hold at FF, and data slew 318.3 ps against 320 ps at SS. One of
-the project's own checks misses on the same database: the clock-tree report's register skew at SS,
-100.5 ps against the project's 100 ps target (sign-off's own bound on port registers passes). The
+judge), on the flow of commit b8809fb, and every one of the project's own checks passes on the same
+database (`runs/r13_register_skew.rst`). Run 13 resumed from the saved databases of Run 11, one pass
+from the floorplan with a fix for each of Run 10's misses at its cause: the power grid and its feed
+points, the clock tree's leaf clusters and branch balancing, the repair margins of each stage, and
+an ECO stage that reads the routed parasitics and constraints as sign-off does
+(`runs/r11_closure_pass.rst`). Run 13 added the ECO's register-skew step, which took the register
+skew at SS from 100.5 ps to 88.2 ps against the project's 100 ps target. The margins are thin:
++5.1 ps of setup at SS, +5.2 ps of hold at FF, and data slew 318.3 ps against 320 ps at SS. The
 release run, a whole `make signoff` from an empty build folder, has reached global routing: its
 databases up to the clock tree equal Run 11's byte for byte, and its global-route database holds the
 same cells, places and nets; its detailed routing and the rest are still to run, so release 1.0 is not
-yet made (`doc/release.rst`).
+yet made (`doc/release.rst`). The picture is Run 11's placement, which Run 13's Vt swaps left in
+place.
 
 ## RTL freeze
 
@@ -40,11 +42,11 @@ of a working session.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst setup slack +5.1 ps at SS, +127.2 ps at TT, +179.9 ps at FF, sign-off's extraction of the final database, both modes (Run 10: +1.2 ps at SS) | Run 11, 3945c6f |
-| hold at FF, 8 ps uncertainty | no negative slack | +5.2 ps at FF (a scan link from lane 1 into the angle unit), +8.4 ps at SS, +12.2 ps at TT, both modes; the ECO stage keeps 5 ps and read the same parasitics and port budgets as sign-off (Run 10: -1.0 ps on `desc_data[35]`) | Run 11, 3945c6f |
-| clock slew at register clock pins | at most 60 ps at TT | 36.0 ps at TT on 18,583 pins, none over (Run 10: 60.6 ps on 5 pins) | Run 11, 3945c6f |
-| register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | **missed at SS**: 100.5 ps over 18,506 registers (444.6 to 545.2 ps), 82.0 ps at TT, 78.1 ps at FF (`make clock-tree`, sign-off's parasitics); sign-off's own bound on port registers passes, 27.4 ps at SS; Run 10: 130.9 ps at SS | Run 11, 3945c6f, open |
-| SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 65.8 ps (bank 2) to 94.9 ps (bank 1) at FF (Run 10: 23.5 ps for bank 0) | Run 11, 3945c6f |
+| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst setup slack +5.1 ps at SS, +128.8 ps at TT, +179.9 ps at FF, sign-off's extraction of the final database, both modes (Run 10: +1.2 ps at SS) | Run 13, b8809fb |
+| hold at FF, 8 ps uncertainty | no negative slack | +5.2 ps at FF (a scan link from lane 1 into the angle unit), +8.4 ps at SS, +12.2 ps at TT, both modes; the ECO stage keeps 5 ps and read the same parasitics and port budgets as sign-off (Run 10: -1.0 ps on `desc_data[35]`) | Run 13, b8809fb |
+| clock slew at register clock pins | at most 60 ps at TT | 36.0 ps at TT on 18,583 pins, none over, and at most 38.5 ps at SS (Run 10: 60.6 ps on 5 pins) | Run 13, b8809fb |
+| register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | 88.2 ps over 18,506 registers at SS (451.6 to 539.8 ps), 76.2 ps at TT, 74.4 ps at FF (`make clock-tree`, sign-off's parasitics), after the ECO's register-skew step (Run 11: 100.5 ps at SS); sign-off's own bound on port registers passes, 27.4 ps at SS; Run 10: 130.9 ps at SS | Run 13, b8809fb |
+| SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 69.1 ps (bank 0) to 94.9 ps (bank 1) at FF (Run 11: 65.8 ps for bank 2; Run 10: 23.5 ps for bank 0) | Run 13, b8809fb |
 | global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers | Run 11, 490e9dc |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
@@ -56,11 +58,11 @@ of a working session.
 | outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.4% | Run 06, 8f19afb |
 | keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, blockages on M1 to M4 | Run 06, 8f19afb |
 | pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
-| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73; `make scan-shift` shifts a pattern through all 16 on the final netlist (16 of 16) | Run 06, 8f19afb; Run 11, 3945c6f |
-| SLVT share | at most 25% of cells | 4.1% of 147,107 logic cells (5,968 SLVT; fill, decap and tap left out) | Run 11, 3945c6f |
-| routing layers | signals on M1 to M7, M8 and M9 for power | 1,302,403 um of signal wire on M2 to M7 (M3 431,401 um, M4 270,752, M2 244,048, M5 175,423, M6 150,649, M7 30,129), none on M1, M8 or M9; 0 router violations after 6 iterations; sign-off's routing check 6 of 6 | Run 11, 3945c6f |
-| static IR drop | 3% per rail, 4 mW per SRAM | VDD 1.94% (13.6 mV) at a bank clock buffer near the east banks, VSS 1.47% (10.3 mV), sign-off's `ir` at the 36 feed points of each rail (Run 10: VDD 4.65%); maps `runs/r11_ir_VDD.png`, `runs/r11_ir_VSS.png` | Run 11, 3945c6f |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass in both modes at SS, TT and FF, lvs 7 of 7 and drc 3 of 3 on the final GDS among them. Own checks on the same database: scan shift 16 of 16, reset check, floorplan targets 43 of 43 and placed targets 63 of 63 pass; the clock-tree report passes at TT and FF and fails at SS on register skew (100.5 ps against 100) | Run 11, 3945c6f; register skew open |
+| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73; `make scan-shift` shifts a pattern through all 16 on the final netlist (16 of 16) | Run 06, 8f19afb; Run 13, b8809fb |
+| SLVT share | at most 25% of cells | 4.1% of 147,107 logic cells (5,970 SLVT; fill, decap and tap left out) | Run 13, b8809fb |
+| routing layers | signals on M1 to M7, M8 and M9 for power | 1,302,403 um of signal wire on M2 to M7 (M3 431,401 um, M4 270,752, M2 244,048, M5 175,423, M6 150,649, M7 30,129), none on M1, M8 or M9; 0 router violations after 6 iterations (Run 11's detailed routing); sign-off's routing check 6 of 6 | Run 13, b8809fb |
+| static IR drop | 3% per rail, 4 mW per SRAM | VDD 1.94% (13.6 mV) at a bank clock buffer near the east banks, VSS 1.47% (10.3 mV), sign-off's `ir` at the 36 feed points of each rail (Run 10: VDD 4.65%); maps `runs/r11_ir_VDD.png`, `runs/r11_ir_VSS.png`, whose figures Run 13 repeats | Run 13, b8809fb |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass in both modes at SS, TT and FF, lvs 7 of 7 and drc 3 of 3 on the final GDS among them. Own checks on the same database all pass: scan shift 16 of 16, the reset check, floorplan targets 43 of 43, placed targets 63 of 63, the clock-tree report at SS, TT and FF in both modes, the views and the proofs (3 of 3) | Run 13, b8809fb |
 
 ## Using the repository
 
@@ -69,7 +71,7 @@ of a working session.
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, then the constraint and floorplan checks and `signoff run --early` side by side |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each saved as a database under `build/jungfrau_ce/results` |
 | `make cts`, `make global-route` | the clock tree with its repairs, and global routing with its repairs, each saved as a database |
-| `make route` | detailed routing and fill (`5_3_fillcell.odb`), then the ECO stage: extraction of the routed wires, a count of setup and hold misses at both corners, Vt swaps for clock slew and hold (`5_4_eco_swap.odb`, `logs/5_4_eco_swap.log`), and a repair of what they leave with new cells and incremental routing (`5_route.odb`, `logs/5_4_eco_repair.log`; see below) |
+| `make route` | detailed routing and fill (`5_3_fillcell.odb`), then the ECO stage: extraction of the routed wires, a count of setup and hold misses at both corners, Vt swaps for clock slew, register skew and hold (`5_4_eco_swap.odb`, `logs/5_4_eco_swap.log`), and a repair of what they leave with new cells and incremental routing (`5_route.odb`, `logs/5_4_eco_repair.log`; see below) |
 | `make finish`, `make signoff` | the final database and GDS, then the whole sign-off run and every own check; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | after a whole sign-off run, the hand-off views of the final database in `build/jungfrau_ce/views` (`VIEWS=DIR` elsewhere): the LEF abstract, checked by `scripts/check_abstract.py`; the netlist with and without physical cells; sign-off's SPEF of each corner; for each corner and mode the SDC as signed off and the Liberty; clock and worst-path reports at SS and FF in `views/reports` |
 | `make clock-tree` | insertion delay, register skew (gated and plain branches apart from the SRAMs), register clock-pin slew and the SRAM lead at each corner and mode, `reports/clock_tree.rpt` |
@@ -94,7 +96,9 @@ reads that SPEF once for each corner and times against `func.sdc` with the tree 
 does, in two steps that each save a database. The swap step (`5_4_eco_swap.odb`,
 `flow/eco/vt_swaps.tcl`) swaps cells between Vt flavours, which share footprints and pin shapes, so
 that placement and routing stand: the driver of any register clock pin over 57 ps of slew gets a
-faster flavour, and the data-path cells of each hold miss under 5 ps get slower ones (LVT, RVT, SRAM
+faster flavour; the leaf drivers at the two ends of `clk`'s register spread get a faster flavour
+at the late end and a slower one at the early end until the spread of late arrivals at the slow
+corner is 96 ps; and the data-path cells of each hold miss under 5 ps get slower ones (LVT, RVT, SRAM
 Vt), hold buffers first and the launching scan flip-flop last, each swap kept only if no slack falls
 below its margin and no endpoint is added below one. The repair step (`5_route.odb`) repairs what the
 swaps leave with new hold buffers and sizing, places only the new and resized cells, routes again
