@@ -147,7 +147,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(STAMPS)/gds.hash
 # failed one stops none of the others, so that one run shows every result. The target fails at the
 # end if any check failed.
 FINAL_ODB = $(RESULTS)/6_final.odb
-SIGNOFF_CHECKS = signoff-run views scan-shift reset-xcheck check-floorplan clock-tree proofs
+SIGNOFF_CHECKS = signoff-run corner-power views scan-shift reset-xcheck check-floorplan clock-tree proofs
 signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CHECKS) CHECKED_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(VIEWS)
 
@@ -205,14 +205,45 @@ IR_DIR ?= build/signoff/jungfrau_ce/ir
 IR_ODB ?= $(FINAL_ODB)
 IR_SOURCES ?= signoff/power_sources.toml
 IR_SUPPLY_V ?= 0.7
+IR_MAP_OUT ?= $(BUILD_DIR)/reports
 ir-map:
 	@mkdir -p $(BUILD_DIR)/reports
 	LAYOUT_ODB=$(IR_ODB) LAYOUT_SHAPES=$(BUILD_DIR)/reports/final.shapes openroad -no_init -exit scripts/layout_image.tcl
 	$(PYTHON_EXE) scripts/ir_map.py --ir $(IR_DIR) --shapes $(BUILD_DIR)/reports/final.shapes \
 		--sources $(IR_SOURCES) --limits signoff/jungfrau_ce.limits.toml --supply $(IR_SUPPLY_V) \
-		--out $(BUILD_DIR)/reports
+		--out $(IR_MAP_OUT)
 
 .PHONY: congestion-map ir-map
+
+# Power and static IR of the final database at the slow and fast corners, beside the main run's
+# typical one: sign-off's own power and ir checks, through a configuration for each corner that
+# includes the main one whole and moves only the power corner (signoff/jungfrau_ce_SS.toml,
+# signoff/jungfrau_ce_FF.toml). Each corner's run has a folder of its own, since a run empties it,
+# and its summary and drop maps go beside the views' reports. The corners run one after the other.
+POWER_CORNERS = SS FF
+POWER_CORNER_DIR = $(BUILD_DIR)/signoff_corner
+POWER_DIR_TT = build/signoff/jungfrau_ce
+POWER_DIR_SS = $(POWER_CORNER_DIR)/SS
+POWER_DIR_FF = $(POWER_CORNER_DIR)/FF
+corner-power:
+	@$(foreach corner,$(POWER_CORNERS),$(MAKE) --no-print-directory corner-power-run-$(corner) || exit 1;)
+	@$(foreach corner,TT $(POWER_CORNERS),$(MAKE) --no-print-directory corner-power-report-$(corner) || exit 1;)
+
+corner-power-run-%:
+	signoff run signoff/jungfrau_ce_$*.toml --only power,ir -j $(NUM_CORES) --out $(POWER_DIR_$*)
+
+corner-power-report-%:
+	@mkdir -p $(VIEWS)/reports
+	python3 scripts/power_report.py --signoff $(POWER_DIR_$*) --corner $* --sources $(IR_SOURCES) \
+		--limits signoff/jungfrau_ce.limits.toml > $(VIEWS)/reports/power_ir_$*.rpt
+	cat $(VIEWS)/reports/power_ir_$*.rpt
+	$(MAKE) --no-print-directory ir-map IR_DIR=$(POWER_DIR_$*)/ir IR_SUPPLY_V=$(POWER_SUPPLY_V_$*) \
+		IR_MAP_OUT=$(VIEWS)/reports/ir_$*
+
+# The supply that sign-off's ir check reads at each corner (the platform's Liberty conditions)
+POWER_SUPPLY_V_SS = 0.63
+POWER_SUPPLY_V_TT = 0.7
+POWER_SUPPLY_V_FF = 0.77
 
 # Continuous integration: the bench beside the flow through global placement, then the
 # constraints, the early sign-off and the floorplan checks side by side
