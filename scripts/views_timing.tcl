@@ -177,6 +177,41 @@ foreach clock [all_clocks] {
   result "$name arrival" 1 "[llength $times] register clock pins timed"
 }
 
+# The clock's arrival at the register (or SRAM) of a path's start or end point, in ps: max for the
+# late arrival, min for the early one
+set views_endpoint_count 20
+proc clock_arrival {pin side} {
+  set inst [get_cells -quiet -of_objects $pin]
+  if {![llength $inst]} {
+    return "-"
+  }
+  set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock == 1"]
+  if {[llength $clock_pin] != 1} {
+    return "-"
+  }
+  set value [get_property $clock_pin arrival_${side}_rise]
+  return [expr {[string is double -strict $value] && abs($value) < 1e9 ? [format %.1f $value] : "-"}]
+}
+
+# The unit of a pin, from its hierarchical name: the first level, a port for none
+proc unit_of {name} {
+  set parts [split $name /]
+  return [expr {[llength $parts] > 1 ? [lindex $parts 0] : "(port)"}]
+}
+
+# A register's group: its instance name without the cell's suffix and the bit indices of the last
+# level, so that lanes and banks stay apart
+proc register_group {name} {
+  set parts [split $name /]
+  if {[llength $parts] > 1} {
+    set parts [lrange $parts 0 end-1]
+  }
+  set leaf [lindex $parts end]
+  regsub {\$_[A-Z0-9_]+$} $leaf {} leaf
+  regsub -all {\[[0-9]+\]} $leaf {[]} leaf
+  return [join [lreplace $parts end end $leaf] /]
+}
+
 # Report the worst setup and hold path of each clock pair, interface, register group and SRAM
 if {$paths} {
   set clock_ports {}
@@ -237,7 +272,7 @@ if {$paths} {
         puts $channel "=== $group, [expr {$side eq "max" ? "setup" : "hold"}]"
         close $channel
         report_checks -path_delay $side -group_path_count 1 {*}$arguments -format full_clock_expanded \
-          -fields {slew cap fanout} -digits 1 >> $report
+          -fields {slew cap fanout input_pin} -digits 1 >> $report
       }
     }
     lappend rows $row
@@ -260,6 +295,37 @@ if {$paths} {
   puts -nonewline $channel $body
   close $channel
   result [file tail $report] [expr {[llength $rows] > 0}] "[llength $rows] groups"
+
+  # The worst endpoints of each side, one path each, with the launch clock's late arrival at the
+  # start register and the capture clock's early arrival at the end register (hold: the other way
+  # round), and each end's unit and register group: the name without its bit indices
+  set endpoints $views/reports/endpoints_${mode}_$corner.rpt
+  set channel [open $endpoints w]
+  puts $channel "Worst endpoints of $design, mode $mode, corner $corner, [file tail $::env(VIEWS_ODB)] with [file tail $spef]"
+  set count 0
+  foreach side {max min} {
+    puts $channel ""
+    puts $channel [format "%-5s %4s %9s %9s %9s  %-28s %-40s %s" side rank slack_ps launch_ps capture_ps unit "end register group" "start register group"]
+    # Read every path end before any other query: a later query can free the path ends. The search
+    # gives each path group its own count, so the worst of all groups are sorted here.
+    set found {}
+    foreach end [find_timing_paths -path_delay $side -group_path_count $::views_endpoint_count -endpoint_path_count 1 -sort_by_slack] {
+      lappend found [list [get_property $end slack] [get_property $end startpoint] [get_property $end endpoint]]
+    }
+    set rank 0
+    foreach record [lrange [lsort -real -index 0 $found] 0 [expr {$::views_endpoint_count - 1}]] {
+      lassign $record slack start_pin end_pin
+      incr rank
+      set launch [clock_arrival $start_pin [expr {$side eq "max" ? "max" : "min"}]]
+      set capture [clock_arrival $end_pin [expr {$side eq "max" ? "min" : "max"}]]
+      puts $channel [format "%-5s %4d %+9.1f %9s %9s  %-28s %-40s %s" [expr {$side eq "max" ? "setup" : "hold"}] $rank \
+        $slack $launch $capture [unit_of [get_full_name $end_pin]] \
+        [register_group [get_full_name $end_pin]] [register_group [get_full_name $start_pin]]]
+      incr count
+    }
+  }
+  close $channel
+  result [file tail $endpoints] [expr {$count == 2 * $::views_endpoint_count}] "$count endpoints"
 }
 
 puts "views_timing: $mode at $corner of [file tail $::env(VIEWS_ODB)]"
