@@ -21,6 +21,8 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 11    3945c6f   ECO, finish, sign-off   +5.1      0          +5.2   0         0     20,738, 49.6%     r11_closure_pass.rst
 13    b8809fb   ECO, finish, sign-off   +5.1      0          +5.2   0         0     20,738, 49.6%     r13_register_skew.rst
 14    156405d   release: whole run      +5.1      0          +5.2   0         0     20,738, 49.6%     r14_release.rst
+15    ea5a559   reports of Run 14's db  +5.1      0          +5.2   n/a       n/a   20,738, 49.6%     r15_corner_power.rst,
+                                                                                                      r15_worst_paths.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
@@ -30,4 +32,6 @@ stage, with a register-skew step added (b8809fb): SIGNOFF PASS again, and every 
 its database, the clock-tree report's register skew at SS among them (88.2 ps against 100 ps); its
 overflow is Run 11's global route. Run 14 is the release
 run: a whole ``make signoff`` from an empty build folder on a clean clone of 156405d, in one stretch;
-SIGNOFF PASS, every own check passes, and every figure equals Run 13's.
+SIGNOFF PASS, every own check passes, and every figure equals Run 13's. Run 15 ran no flow stage: it read Run 14's release database for release 1.0.1, with sign-off's
+power and drop at SS and FF, the views' worst paths and endpoints, a count of the hold buffers, and
+``signoff run --release``.

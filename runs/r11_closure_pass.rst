@@ -128,8 +128,9 @@ earliest and the latest. These are estimates before routing; the routed figures 
 stretch.
 
 After the tree, repair met the 20 ps setup margin on all but 12 endpoints (worst +16.0 ps at SS)
-and inserted 957 hold buffers (Run 10: 643), leaving one scan input of lane 2 at -28.9 ps, which
-global routing's repair takes up. The stage took 38 minutes.
+and reported "Inserted 957 hold buffers" (Run 10: 643), leaving one scan input of lane 2 at -28.9 ps, which
+global routing's repair takes up. That line counts only the last of the repair's four passes: the
+tree stage's database holds 10,800 HB4xp67 hold buffers (corrected in Run 15). The stage took 38 minutes.
 
 Repair margins
 --------------
@@ -173,8 +174,9 @@ nearly flat until 60%, as a first large batch would make it. The batch size is n
 ``detailed_route`` command in this build. What is left to the flow is what each result holds: the
 shapes and the violations in it. Run 09 had 47,320 violations after iteration 0, three quarters of
 them on M2 at pins, and Run 10's final database holds 11,113 hold buffers among its 145,304 logic
-cells, against 2,593 in Run 11 before detailed routing (957 from the tree stage's repair and
-1,636 from global route's, below). The stage stays at
+cells, against 12,436 in Run 11 before detailed routing (10,800 from the tree stage's repair and
+1,636 from global route's, below; this record first gave 2,593, the repairs' log lines, corrected in
+Run 15). The stage stays at
 eight threads; whether it fits the machine without a swap file is measured by this run.
 
 Global routing
@@ -210,7 +212,8 @@ repeated the second run exactly (20.86% of tracks, no overflow, 1,531,584 um; 11
    [INFO ANT-0002] Found 0 net violations.
 
 Every endpoint ended at or above both 10 ps margins, with 1,636 hold buffers (with the tree
-stage's 957, 2,593 in all; Run 10 carried 11,113 into its final database). The lane-2 scan input ``count[3]``, which the first
+stage's 10,800, 12,436 in all, counted in the database in Run 15; Run 10 carried 11,113 into its
+final database). The lane-2 scan input ``count[3]``, which the first
 run's log showed at -14.1 ps against the margin for 1,550 iterations, was not beyond repair: the
 repair reaches endpoints in its own order, and this one was fixed near iteration 1,480, after which
 the worst slack rose to the margin within 60 iterations. Its launching register is lane 1's
@@ -254,9 +257,12 @@ pin acc.  14 min 43 s      n/a               14 min           n/a
    Elapsed time: 4:47:24[h:]min:sec. CPU time: user 126466.02 sys 1989.62 (744%). Peak memory: 47789384KB.
 
 Iteration 0 had the same kinds as Run 09, mostly on M2 at the pins (end-of-line keep-out 14,925,
-recheck 8,221, shorts 4,080) and on M3 (recheck 4,861, spacing 2,418). A quarter of Run 10's hold
-buffers (2,593 against 11,113) did not lower the router's time or memory, as the batch structure
-above leads one to expect.
+recheck 8,221, shorts 4,080) and on M3 (recheck 4,861, spacing 2,418). This record first read the
+router's time and memory against a quarter of Run 10's hold buffers (2,593 against 11,113). The
+2,593 were the repairs' log lines; the database holds 12,436 hold buffers, more than Run 10's, so
+the two runs say nothing on whether fewer hold buffers would lower the router's memory (corrected in
+Run 15, which could not recount Run 10's database: it went with the replaced machine, and this record
+does not say how its 11,113 were counted).
 
 The stage's peak was 47,789,384 kB against the machine's 49,487,516 kB, higher than Run 09's
 46,965,832 kB. A logger read the machine's available memory every minute: it fell to 1.10 GB in
@@ -424,7 +430,7 @@ lvs, drc on the final GDS              fail (SRAM-Vt cells)      7 of 7, 3 of 3
 power (workload, TT)                   84.5 mW                   86.4 mW
 signal wire                            1,305,048 um              1,302,402 um
 cell area                              20,430 um2                20,738 um2
-hold buffers in the final database     11,113                    2,593 (ECO added none)
+hold buffers in the final database     11,113                    12,436 (ECO added none)
 ====================================== ========================= =========================
 
 The VDD drop's worst node moved from bank 0's SRAM to the clock buffers near the east banks' centre

@@ -52,7 +52,7 @@ give the same figures at every stage that Run 11's record names:
 =========================================== ================== ==================
 figure                                      Run 11 (13)        release run
 =========================================== ================== ==================
-clock tree's hold buffers                   957                957
+clock tree's hold repair, last pass's line  957                957
 global routing, wire before the repairs     1,531,584 um       1,531,584 um
 global route's hold endpoints and buffers   1,469 and 1,636    1,469 and 1,636
 detailed routing, violations by iteration   46,927, 6,398,     46,927, 6,398,
@@ -66,6 +66,10 @@ ECO after the swaps, setup and hold         +5.1 and +5.0 ps   +5.1 and +5.0 ps
 =========================================== ================== ==================
 
 The flow is deterministic at a fixed thread count, and the faster machine changed only the times.
+
+The tree stage's "Inserted 957 hold buffers" counts only the last of its hold repair's four passes.
+Counted in the databases (Run 15), this run's tree stage holds 10,800 HB4xp67 hold buffers, global
+routing adds 1,636 BUFx2, and the final database holds 12,436 cells named as hold buffers.
 
 Detailed routing
 ----------------
