@@ -90,3 +90,33 @@ S5   serious   A core reset alone returns the core shadow to  After a core reset
                the written one.                               ``fft_tready`` and ``desc_ready`` stay low
                                                               until the shadow holds it.
 ==== ========= ============================================== ============================================ ==============================
+
+Review of the work orders after release 1.0
+-------------------------------------------
+
+The work orders for release 1.0.1 and release 1.1 were reviewed by reading before either was
+started (Jungfrau-CE design review of the architecture plan, section "Review of the work orders
+after release 1.0"). P2 and P5 concern release 1.0.1 and are covered below; P1, P3 and P4 concern
+release 1.1 and get their rows with its runs.
+
+==== ========= ============================================== ============================================ ==============================
+id   severity  failing case                                   fix                                          covered by
+==== ========= ============================================== ============================================ ==============================
+P2   serious   A corner run under the level's own name puts   Each extra corner runs as a variant of its   Run 15: ``make corner-power``
+               its SS drop miss into ``signoff/pending``;     own name, ``jungfrau_ce-SS`` and             ran both variants on the
+               the main run then finds nothing failing under  ``jungfrau_ce-FF``                           release database (power and ir
+               that row and fails, and two lists of open      (``signoff/jungfrau_ce_SS.toml``,            pass at each, SIGNOFF PARTIAL
+               items stop sign-off.                           ``signoff/jungfrau_ce_FF.toml``), so that    with ``--only``); no rail
+                                                              its rows carry the variant's name. One list  missed, so ``signoff/pending``
+                                                              of open items, ``signoff/pending``.          has no row; the main run's
+                                                                                                           ``--release`` check on the
+                                                                                                           same database passes (29
+                                                                                                           checks)
+P5   serious   The integration notes left the top 1.06 points The top's share of the 3% is given at each   Run 15: the integration notes
+               of VDD drop, taken at TT. At SS the SRAMs'     corner. Release 1.1 keeps each corner's      give it at SS, TT and FF: VDD
+               fixed power is judged against 0.63 V, so the   drop no worse than release 1.0.1's.          0.90, 1.06 and 1.05 points,
+               block's drop rises, and block plus top could                                                VSS 1.41, 1.53 and 1.48; the
+               exceed 3% while each passes its own check.                                                  block's VDD drop at SS is
+                                                                                                           2.10%. Release 1.1's half is
+                                                                                                           open until its run
+==== ========= ============================================== ============================================ ==============================

@@ -30,9 +30,13 @@ file                                             use
 ``jungfrau_ce_{func,scan_shift}_{SS,TT,FF}.sdc`` each mode's constraints as signed off, port budgets resolved at
                                                  that corner
 ``jungfrau_ce_{func,scan_shift}_{SS,TT,FF}.lib`` timing model of each mode at each corner
-``reports/``                                     clock arrivals (``clocks.rpt``), and the worst paths by clock
+``reports/``                                     clock arrivals (``clocks.rpt``), the worst paths by clock
                                                  pair and interface at SS and FF (``timing_*.rpt``,
-                                                 ``timing_summary.rpt``)
+                                                 ``timing_summary.rpt``), the 20 worst setup and hold
+                                                 endpoints with their clock arrivals
+                                                 (``endpoints_*.rpt``), and, after ``make
+                                                 corner-power``, power and drop at SS, TT and FF
+                                                 (``power_ir_*.rpt``, maps in ``ir_*``)
 ================================================ ==============================================================
 
 The SDC and Liberty files count time in ps and capacitance in fF, as the kit's own Liberty does. The
@@ -139,7 +143,7 @@ bumps stood by rule between the M8 straps of their rail, and current ran up to 1
 next one, which was most of its VDD drop. The figures so far:
 
 ==== ========================== ============================ ==================================== ==============
-rail Run 10, routed, sign-off   Run 11, placed, estimate     Run 13, routed, sign-off             limit
+rail Run 10, routed, sign-off   Run 11, placed, estimate     Run 13, routed, sign-off, TT         limit
 ==== ========================== ============================ ==================================== ==============
 VDD  4.65% (32.5 mV), bank 0    1.53% (10.7 mV), bank 4      1.94% (13.6 mV), a bank clock buffer 3% per rail
                                                              near the east banks
@@ -150,16 +154,53 @@ Run 11's figures come from ``scripts/ir_placed.tcl`` on the placed database, wit
 per instance (72.2 mW, since the clock tree and hold buffers are not yet placed), and are
 estimates. That script gave sign-off's own Run 10 figures to within 0.01 points. Run 13's are
 sign-off's ``ir`` check on the final database at the same feed points (Run 11's routed database gave
-the same figures); the SRAMs there drop 5.7 to 10.8 mV on VDD.
+the same figures, and so did Run 14's, the release database); the SRAMs there drop 5.7 to 10.8 mV on
+VDD.
 
-These drops are the block's alone, from ideal feed points. Your grid's drop to those points adds to
-them, because the drops of the levels add, and the specification's 3% must be shared between the
-levels: the block leaves you 1.06 points on VDD and 1.53 on VSS.
+The drop at each corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``power`` and ``ir`` checks ran on the release database at SS and FF as well as at TT
+(Run 15, ``make corner-power``), with the same feed points, workload and SRAM power. Each corner's
+drop is taken against its own supply:
+
+====== ======= =============== =============== ==================== ====================
+corner supply  VDD drop        VSS drop        left to you, VDD     left to you, VSS
+====== ======= =============== =============== ==================== ====================
+SS     0.63 V  13.2 mV, 2.10%  10.0 mV, 1.59%  0.90 points, 5.7 mV  1.41 points, 8.9 mV
+TT     0.70 V  13.6 mV, 1.94%  10.3 mV, 1.47%  1.06 points, 7.4 mV  1.53 points, 10.7 mV
+FF     0.77 V  15.0 mV, 1.95%  11.7 mV, 1.52%  1.05 points, 8.1 mV  1.48 points, 11.4 mV
+====== ======= =============== =============== ==================== ====================
+
+The worst point is the same at every corner: a bank clock buffer between banks 6 and 7 at the north
+edge, 28 um from the nearest VDD feed point. These drops are the block's alone, from ideal feed
+points. Your grid's drop to those points adds to them, because the drops of the levels add, and the
+specification's 3% must be shared between the levels at each corner. The block leaves you the least
+at SS: 0.90 points of VDD (5.7 mV) and 1.41 of VSS. The SRAMs' power is the same at every corner,
+so their current against the lowest supply makes SS the tightest corner, although its drop in mV is
+the lowest.
+
+Power
+~~~~~
 
 The power behind these figures is an estimate. Each SRAM was given the 4 mW a bank assumed for the
-drop analysis on top of its own power from the typical-only SRAM Liberty. The block's total at TT on
-the testbench's sustained workload is 86.4 mW (estimate, Run 13), of which 54.7 mW is the SRAMs' and
-1.28 mW leakage.
+drop analysis on top of its own power from the typical-only SRAM Liberty, so the SRAMs' 54.7 mW is the
+same at every corner. On the testbench's sustained workload (sign-off's power check, Run 15 at SS and
+FF, Run 14 at TT):
+
+====== ======== ======== ========= ======= ======= ============= ===============
+corner total    logic    internal  switch. clock   logic leakage SRAM leakage
+====== ======== ======== ========= ======= ======= ============= ===============
+SS     82.9 mW  28.1 mW  38.8 mW   8.8 mW  10.5 mW 2.20 mW       1.03 mW
+TT     86.4 mW  31.7 mW  41.8 mW   11.3 mW 12.2 mW 0.25 mW       1.03 mW
+FF     97.3 mW  42.5 mW  49.5 mW   14.6 mW 16.8 mW 0.14 mW       1.03 mW
+====== ======== ======== ========= ======= ======= ============= ===============
+
+Logic is the total less the SRAMs. The logic's leakage at SS and 100 C, the figure for a standby
+budget, is 2.20 mW: 1.79 mW in the 141,084 LVT cells and 0.40 mW in the 5,970 SLVT cells. The SRAMs'
+leakage is their typical view's at every corner, and real SRAM leakage at 100 C would be higher.
+``views/reports/power_ir_CORNER.rpt`` gives every figure of each corner, and ``views/reports/ir_CORNER``
+its drop maps.
 
 Clocks
 ------

@@ -1,5 +1,80 @@
-Jungfrau-CE release 1.0
-=======================
+Jungfrau-CE releases
+====================
+
+Jungfrau-CE is the sidelink multi-transmitter channel estimator as one flat ASAP7 block. Release
+1.0.1 is the current release; its layout and its sign-off are release 1.0's, and it adds reports of
+that layout. Each figure here names the run that made it.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is tag ``v1.0.1``. The RTL, the flow, the constraints, the testbench and the locked
+limits are release 1.0's: from 156405d to ``v1.0.1`` the flow's stages and sign-off's main
+configuration are unchanged, and the database is release 1.0's, made by the release run (Run 14).
+What is new reads that database (Run 15, ``runs/r15_corner_power.rst`` and
+``runs/r15_worst_paths.rst``):
+
+- **Power and static IR at SS, TT and FF.** Sign-off's own ``power`` and ``ir`` checks ran at SS and
+  FF through ``signoff/jungfrau_ce_SS.toml`` and ``signoff/jungfrau_ce_FF.toml``, which include the
+  main configuration whole and move only the power corner, under the names ``jungfrau_ce-SS`` and
+  ``jungfrau_ce-FF``; TT is the main run's. ``make corner-power`` runs them after the main sign-off
+  run and writes each corner's summary and drop maps beside the views' reports; ``make signoff``
+  now runs it, so that a release run makes these reports from the database that it signs off.
+- **The worst paths.** ``make views`` now also writes the 20 worst setup and hold endpoints of each
+  mode at SS and FF with their clock arrivals, unit and register groups, and gives each path's wire
+  delays on lines of their own. Its other views came back byte-equal to release 1.0's.
+- **Release check.** ``signoff run --release`` on the release database, from a clean clone beside
+  the locked files: SIGNOFF PASS, 29 checks pass and nothing is open; the lock check passes 3 of
+  3 and ``record`` finds every figure equal to release 1.0's.
+- **Hold-buffer count corrected.** The final database holds 12,436 hold buffers (10,800 from the
+  tree stage, 1,636 from global routing), not the 2,593 that the records gave from the repairs' log
+  lines.
+
+Added results
+~~~~~~~~~~~~~
+
+===================== =========================================================== ===============
+figure                value                                                       run
+===================== =========================================================== ===============
+static IR drop, VDD   2.10% at SS (13.2 mV of 0.63 V), 1.94% at TT, 1.95% at FF   Run 15, Run 14
+                      (15.0 mV of 0.77 V); limit 3% a rail at each corner
+static IR drop, VSS   1.59% at SS, 1.47% at TT, 1.52% at FF                       Run 15, Run 14
+left to the top       VDD 0.90 points at SS, 1.06 at TT, 1.05 at FF; VSS 1.41,    Run 15, Run 14
+                      1.53, 1.48
+power at the workload 82.9 mW at SS, 86.4 mW at TT, 97.3 mW at FF; the SRAMs'      Run 15, Run 14
+                      54.7 mW at each, an estimate (typical-only Liberty and 4 mW
+                      a bank)
+logic leakage         2.20 mW at SS and 100 C (LVT 1.79 mW, SLVT 0.40 mW), 0.25   Run 15, Run 14
+                      mW at TT, 0.14 mW at FF
+worst setup path, SS  +5.1 ps, lane 0's multiplier, operand to product: 827.5 ps   Run 15
+                      of cells, 77.7 ps of wire, 28.2 ps of clock skew
+worst hold path, FF   +5.2 ps, a scan link from lane 1 into the angle unit,       Run 15
+                      captured 51.9 ps after launch
+hold buffers          12,436 in the final database                                Run 15
+release bars          SIGNOFF PASS with ``--release``, 29 checks, lock 3 of 3     Run 15
+===================== =========================================================== ===============
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed by release 1.0.1: the drop and power at each corner (every rail within 3% at SS, TT and FF,
+so ``signoff/pending`` has no row), the release run's missing lock comparison and its unread release
+bars (both read now on the release database, above), and the hold-buffer figure. Open, as in
+release 1.0: the thin margins, and the router's memory headroom (below). Every power and drop figure
+rests on the typical-only SRAM Liberty and is an estimate.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.0.1's database is release 1.0's. It is rebuilt from release 1.0's own commit, 156405d, in
+a clean clone beside the locked files, so that the lock check finds them and ``record`` compares
+with that commit's ``runs/signoff.csv``: ``make signoff NUM_CORES=8`` from an empty build folder
+(about 5 h 15 min to 6 h on this machine), then ``make corner-power`` and ``make views`` from a
+clone of ``v1.0.1`` with its ``build`` linked to the same folder, as Run 15 did. ``make signoff`` at
+``v1.0.1`` itself runs the same flow files but has not been run whole.
+
+Release 1.0
+-----------
 
 Release 1.0 of Jungfrau-CE is the sidelink multi-transmitter channel estimator as one flat ASAP7 block.
 It contains the RTL, its testbench and reference model, the constraints of each mode, the flow that
@@ -15,7 +90,7 @@ closure work, which resumed at the ECO stage from Run 11's saved databases. Each
 the run that made it.
 
 Contents
---------
+~~~~~~~~
 
 ====================== ================================================== ================================================
 item                   where                                              state
@@ -47,7 +122,7 @@ hand-off views         ``make views``, into ``build/jungfrau_ce/views``   writte
 ====================== ================================================== ================================================
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` reads the final database and sign-off's parasitics of each corner and writes these
 files. The integration notes tell you how to use each one.
@@ -69,7 +144,7 @@ file                                     content
 The GDS is the flow's own, ``build/jungfrau_ce/results/6_final.gds``.
 
 Results
--------
+~~~~~~~
 
 ===================== =========================================================== ===============
 figure                value                                                       run
@@ -92,18 +167,19 @@ size                  147,107 placed cells and 8 SRAMs on a 300.2 um square die 
 ===================== =========================================================== ===============
 
 Open items
-----------
+~~~~~~~~~~
 
-No check stands open against release 1.0, and none is waived. These were not run or are weak:
+No check stands open against release 1.0, and none is waived. These were not run or are weak
+(release 1.0.1 closes the first two):
 
 ============================ ==============================================================================
 item                         what and why
 ============================ ==============================================================================
 lock in the release run      the release clone lay in the build cache, away from the locked files, so its
-                             ``lock`` check had nothing to compare; ``signoff lock`` passes in the working
-                             checkout on the same limits file. A later release run should be cloned beside them.
-``signoff run --release``    the tool's release bars were not run on the release database; the
-                             configuration lists no fault or extra bench that only they would judge
+                             ``lock`` check had nothing to compare. Closed in release 1.0.1: from a clone
+                             beside them, lock passes 3 of 3 on the release database (Run 15)
+``signoff run --release``    not run on the release database in release 1.0. Closed in release 1.0.1:
+                             SIGNOFF PASS under the release bars, 29 checks (Run 15)
 thin margins                 setup +5.1 ps at SS, hold +5.2 ps at FF, data slew 318.3 ps against 320 ps
 routing memory               detailed routing peaks at 47.8 GB on a 49.5 GB machine at eight threads,
                              with about 1 GB to spare; the thread count does not lower it

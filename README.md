@@ -8,23 +8,33 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 
 ![Final placement of Run 14, the release run, by unit](runs/r14_layout_units.png)
 
-The block is **signed off**, and release 1.0 is made. The release run (Run 14), a whole `make signoff`
-from an empty build folder on a clean clone of commit 156405d, gave SIGNOFF PASS at `jungfrau_ce` in
-both modes (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record have nothing to
-judge), and every one of the project's own checks passes on the same database
-(`runs/r14_release.rst`). Every figure of that run equals those of the closure work: Run 11's
-through detailed routing, from the tree's hold buffers to the router's violation count at each
-iteration, and Run 13's from the ECO to the sign-off report (`runs/r13_register_skew.rst`).
-Run 13 resumed from the saved databases of Run 11, one pass from the floorplan with a fix for each of
-Run 10's misses at its cause: the power grid and its feed points, the clock tree's leaf clusters and
-branch balancing, the repair margins of each stage, and an ECO stage that reads the routed
-parasitics and constraints as sign-off does (`runs/r11_closure_pass.rst`); it added the ECO's
-register-skew step, which took the register skew at SS from 100.5 ps to 88.2 ps against the
-project's 100 ps target. The margins are thin: +5.1 ps of setup at SS, +5.2 ps of hold at FF, and
-data slew 318.3 ps against 320 ps at SS. The release run's `lock` check had nothing to compare,
-since its clone lay away from the locked files; `signoff lock` in the working checkout passes on the
-same limits file (`runs/r14_release.rst`, Sign-off). The picture is the release run's final
-placement, its 147,107 logic cells coloured by unit (the two scripts of `make image`, run by hand on its `6_final.odb`).
+The block is **signed off**. Release 1.0.1 is the current release (tag `v1.0.1`): its layout and its
+sign-off are release 1.0's, and it adds power and static IR at SS, TT and FF, the worst paths of the
+final database with what limits the period, and the tool's release bars read on that database
+(`doc/release.rst`).
+
+Release 1.0's release run (Run 14), a whole `make signoff` from an empty build folder on a clean
+clone of commit 156405d, gave SIGNOFF PASS at `jungfrau_ce` in both modes (27 checks pass; lock,
+frozen, antenna, rebuilt, levels, faults and record have nothing to judge), and every one of the
+project's own checks passes on the same database (`runs/r14_release.rst`). Every figure of that run
+equals those of the closure work: Run 11's through detailed routing, from the global router's wire
+to the router's violation count at each iteration, and Run 13's from the ECO to the sign-off report
+(`runs/r13_register_skew.rst`). Run 13 resumed from the saved databases of Run 11, one pass from the
+floorplan with a fix for each of Run 10's misses at its cause: the power grid and its feed points,
+the clock tree's leaf clusters and branch balancing, the repair margins of each stage, and an ECO
+stage that reads the routed parasitics and constraints as sign-off does (`runs/r11_closure_pass.rst`);
+it added the ECO's register-skew step, which took the register skew at SS from 100.5 ps to 88.2 ps
+against the project's 100 ps target. The margins are thin: +5.1 ps of setup at SS, +5.2 ps of hold
+at FF, and data slew 318.3 ps against 320 ps at SS.
+
+Run 15 read the same database for release 1.0.1 and changed nothing in it
+(`runs/r15_corner_power.rst`, `runs/r15_worst_paths.rst`). Sign-off's own `power` and `ir` checks ran at
+SS and FF through two configurations that include the main one and move only the power corner
+(`jungfrau_ce-SS`, `jungfrau_ce-FF`): every rail is within 3% at every corner, the worst being VDD
+at SS, 2.10% of 0.63 V. From a clean clone beside the locked files, `signoff run --release` on the
+release database gave SIGNOFF PASS under the release bars (29 checks pass, nothing open), with the
+lock check's 3 of 3 and every figure equal to Run 14's (`runs/r15_corner_power.rst`, Release check). The picture is the release run's final placement, its 147,107 logic cells coloured
+by unit (the two scripts of `make image`, run by hand on its `6_final.odb`).
 
 ## RTL freeze
 
@@ -49,7 +59,7 @@ of a working session.
 | clock slew at register clock pins | at most 60 ps at TT | 36.0 ps at TT on 18,583 pins, none over, and at most 38.5 ps at SS (Run 10: 60.6 ps on 5 pins) | Run 14 (release), 156405d |
 | register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | 88.2 ps over 18,506 registers at SS (451.6 to 539.8 ps), 76.2 ps at TT, 74.4 ps at FF (`make clock-tree`, sign-off's parasitics), after the ECO's register-skew step (Run 11: 100.5 ps at SS); sign-off's own bound on port registers passes, 27.4 ps at SS; Run 10: 130.9 ps at SS | Run 14 (release), 156405d |
 | SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 69.1 ps (bank 0) to 94.9 ps (bank 1) at FF (Run 11: 65.8 ps for bank 2; Run 10: 23.5 ps for bank 0) | Run 14 (release), 156405d |
-| global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers (Run 11 the same) | Run 14 (release), 156405d |
+| global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers (Run 11 the same). The final database holds 12,436 hold buffers: 10,800 from the tree stage, whose log line gives only its last pass's 957, and these 1,636 (counted in Run 15; records up to Run 14 gave 2,593) | Run 14 (release), 156405d; count Run 15 |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
@@ -63,8 +73,9 @@ of a working session.
 | scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73; `make scan-shift` shifts a pattern through all 16 on the final netlist (16 of 16) | Run 06, 8f19afb; Run 14 (release), 156405d |
 | SLVT share | at most 25% of cells | 4.1% of 147,107 logic cells (5,970 SLVT; fill, decap and tap left out) | Run 14 (release), 156405d |
 | routing layers | signals on M1 to M7, M8 and M9 for power | 1,302,403 um of signal wire on M2 to M7 (M3 431,401 um, M4 270,752, M2 244,048, M5 175,423, M6 150,649, M7 30,129), none on M1, M8 or M9; 0 router violations after 6 iterations; sign-off's routing check 6 of 6 | Run 14 (release), 156405d |
-| static IR drop | 3% per rail, 4 mW per SRAM | VDD 1.94% (13.6 mV) at a bank clock buffer near the east banks, VSS 1.47% (10.3 mV), sign-off's `ir` at the 36 feed points of each rail (Run 10: VDD 4.65%); maps `runs/r11_ir_VDD.png`, `runs/r11_ir_VSS.png`, whose figures Runs 13 and 14 repeat | Run 14 (release), 156405d |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass in both modes at SS, TT and FF (the lock check had nothing to compare in the release clone, and `signoff lock` passes in the working checkout; Run 13: 28 with lock), lvs 7 of 7 and drc 3 of 3 on the final GDS among them. Own checks on the same database all pass: scan shift 16 of 16, the reset check, floorplan targets 43 of 43, placed targets 63 of 63, the clock-tree report at SS, TT and FF in both modes, the views and the proofs (3 of 3) | Run 14 (release), 156405d |
+| static IR drop | 3% per rail at every corner, 4 mW per SRAM | sign-off's `ir` at the 36 feed points of each rail, against each corner's supply: VDD 2.10% (13.2 mV of 0.63 V) at SS, 1.94% (13.6 mV) at TT, 1.95% (15.0 mV of 0.77 V) at FF; VSS 1.59%, 1.47% and 1.52%; worst at a bank clock buffer between banks 6 and 7 at every corner. The top is left 0.90 points of VDD at SS, 1.06 at TT and 1.05 at FF (`doc/integration.rst`). Maps `runs/r15_ir_SS_VDD.png` and the rest; TT `runs/r11_ir_VDD.png`, `runs/r11_ir_VSS.png`, which Run 14's database redraws byte for byte | Run 15 (SS, FF) and Run 14 (TT), 156405d |
+| power at the workload | none; an estimate for integration | 82.9 mW at SS, 86.4 mW at TT, 97.3 mW at FF, of which 54.7 mW the SRAMs' at every corner (their typical-only Liberty plus 4 mW a bank) and 28.1, 31.7 and 42.5 mW the logic's; logic leakage 2.20 mW at SS and 100 C (LVT 1.79, SLVT 0.40), 0.25 mW at TT. Every figure rests on the typical-only SRAM Liberty and is an estimate | Run 15 (SS, FF) and Run 14 (TT), 156405d |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass in both modes at SS, TT and FF (the lock check had nothing to compare in the release clone, and `signoff lock` passes in the working checkout; Run 13: 28 with lock), lvs 7 of 7 and drc 3 of 3 on the final GDS among them. Own checks on the same database all pass: scan shift 16 of 16, the reset check, floorplan targets 43 of 43, placed targets 63 of 63, the clock-tree report at SS, TT and FF in both modes, the views and the proofs (3 of 3). From a clean clone beside the locked files, `signoff run --release` on the same database: SIGNOFF PASS, 29 checks with lock 3 of 3 and record 16 of 16 (Run 15) | Run 14 (release), 156405d; release check Run 15 |
 
 ## Using the repository
 
@@ -74,9 +85,10 @@ of a working session.
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each saved as a database under `build/jungfrau_ce/results` |
 | `make cts`, `make global-route` | the clock tree with its repairs, and global routing with its repairs, each saved as a database |
 | `make route` | detailed routing and fill (`5_3_fillcell.odb`), then the ECO stage: extraction of the routed wires, a count of setup and hold misses at both corners, Vt swaps for clock slew, register skew and hold (`5_4_eco_swap.odb`, `logs/5_4_eco_swap.log`), and a repair of what they leave with new cells and incremental routing (`5_route.odb`, `logs/5_4_eco_repair.log`; see below) |
-| `make finish`, `make signoff` | the final database and GDS, then the whole sign-off run and every own check; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views` | after a whole sign-off run, the hand-off views of the final database in `build/jungfrau_ce/views` (`VIEWS=DIR` elsewhere): the LEF abstract, checked by `scripts/check_abstract.py`; the netlist with and without physical cells; sign-off's SPEF of each corner; for each corner and mode the SDC as signed off and the Liberty; clock and worst-path reports at SS and FF in `views/reports` |
+| `make finish`, `make signoff` | the final database and GDS, then the whole sign-off run, the power and drop at SS and FF (`make corner-power`) and every own check; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make views` | after a whole sign-off run, the hand-off views of the final database in `build/jungfrau_ce/views` (`VIEWS=DIR` elsewhere): the LEF abstract, checked by `scripts/check_abstract.py`; the netlist with and without physical cells; sign-off's SPEF of each corner; for each corner and mode the SDC as signed off and the Liberty; clock and worst-path reports at SS and FF, and the 20 worst setup and hold endpoints with their clock arrivals, in `views/reports` |
 | `make clock-tree` | insertion delay, register skew (gated and plain branches apart from the SRAMs), register clock-pin slew and the SRAM lead at each corner and mode, `reports/clock_tree.rpt` |
+| `make corner-power` | after a whole sign-off run, sign-off's `power` and `ir` checks at SS and FF on the final database (`signoff/jungfrau_ce_SS.toml`, `signoff/jungfrau_ce_FF.toml`, each `--only power,ir` into `build/jungfrau_ce/signoff_corner/CORNER`), then for SS, TT and FF a summary (`scripts/power_report.py`: power by component, leakage by Vt flavour, each rail's drop and nearest feed point) and drop maps in `views/reports`; `make signoff` runs it |
 | `make image`, `make congestion-map`, `make ir-map` | pictures in `build/jungfrau_ce/reports`: the placement by unit, the tracks used in each gcell of the global-routed database, and each rail's static drop from sign-off's `ir` folder |
 | `scripts/ir_placed.tcl` | the static drop of a placed database, on sign-off's feed points with a sign-off run's instance power, for judging the grid before routing (sign-off's own `ir` needs routed wires) |
 | `python3 scripts/pin_table.py build/jungfrau_ce/views/jungfrau_ce.lef doc/integration.rst` | regenerates the pin table of the integration notes from the abstract |
@@ -127,5 +139,5 @@ level, so sign-off's flat timing across a hierarchy has nothing to judge.
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | placing the block at the top: outline, pins, keep-out, power grid, clocks, port budgets, resets, scan, Vt mix |
-| `doc/release.rst` | what release 1.0 contains, the state of each part and its open items |
+| `doc/release.rst` | what releases 1.0 and 1.0.1 contain, the state of each part and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
