@@ -213,7 +213,7 @@ ir-map:
 		--sources $(IR_SOURCES) --limits signoff/jungfrau_ce.limits.toml --supply $(IR_SUPPLY_V) \
 		--out $(IR_MAP_OUT)
 
-.PHONY: congestion-map ir-map
+.PHONY: congestion-map ir-map power-classes corner-power
 
 # Power and static IR of the final database at the slow and fast corners, beside the main run's
 # typical one: sign-off's own power and ir checks, through a configuration for each corner that
@@ -239,6 +239,15 @@ corner-power-report-%:
 	cat $(VIEWS)/reports/power_ir_$*.rpt
 	$(MAKE) --no-print-directory ir-map IR_DIR=$(POWER_DIR_$*)/ir IR_SUPPLY_V=$(POWER_SUPPLY_V_$*) \
 		IR_MAP_OUT=$(VIEWS)/reports/ir_$*
+
+# Split each corner's per-instance power by class: the clock network by level, the registers by unit
+# and clock gate, the hold buffers by endpoint and clock branches (scripts/power_classes.tcl, .py)
+power-classes:
+	@mkdir -p $(VIEWS)/reports
+	POWER_ODB=$(FINAL_ODB) POWER_CLASSES=$(VIEWS)/reports/power_classes.tsv openroad -no_init -exit scripts/power_classes.tcl
+	@$(foreach corner,TT $(POWER_CORNERS),python3 scripts/power_classes.py $(VIEWS)/reports/power_classes.tsv \
+		$(POWER_DIR_$(corner))/power/instances.tsv > $(VIEWS)/reports/power_classes_$(corner).rpt || exit 1;)
+	@echo "power-classes: $(foreach corner,TT $(POWER_CORNERS),$(VIEWS)/reports/power_classes_$(corner).rpt)"
 
 # The supply that sign-off's ir check reads at each corner (the platform's Liberty conditions)
 POWER_SUPPLY_V_SS = 0.63
