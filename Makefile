@@ -38,6 +38,12 @@ INPUTS_eco = $(SHARED_INPUTS) $(wildcard flow/eco/*.tcl)
 INPUTS_gds = scripts/def_wire_ends.py
 TOOLS = $(shell yosys -V; openroad -version)
 
+# Switches of the release 1.1 work at the clock tree stage (flow/stages/cts.mk), off by default; a
+# stage's stamp holds its switches, so that turning one reruns the stage
+CLOCK_TREE_SIZING ?= 0
+SCAN_RESTITCH ?= 0
+STAGE_SWITCHES_cts = CLOCK_TREE_SIZING=$(CLOCK_TREE_SIZING) SCAN_RESTITCH=$(SCAN_RESTITCH)
+
 # From the ECO stage on, the RVT and SRAM flavours are read too: the ECO swaps cells between
 # flavours, which share footprints and pins (flow/eco/repair_routed.tcl). The stages before it map
 # to LVT and SLVT alone (flow/config.mk). The platform's Vt list knows no SRAM flavour, so its
@@ -72,7 +78,7 @@ finish: $(RESULTS)/6_final.gds
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ { cat $(INPUTS_$*); python3 scripts/design_files.py --flow-fields $(DESIGN_JSON); } | sha256sum; \
-	  echo 'NUM_CORES=$(NUM_CORES) $(TOOLS)'; } > $@.new
+	  echo 'NUM_CORES=$(NUM_CORES) $(TOOLS)$(if $(STAGE_SWITCHES_$*), $(STAGE_SWITCHES_$*))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of stage $* changed"; fi
 
 # Synthesize, with Yosys mapping to LVT alone

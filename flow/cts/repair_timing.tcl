@@ -155,6 +155,12 @@ foreach bank $banks {
     [$inst getName] $arrival [expr {$earliest - $arrival}]]
 }
 
+# Order the scan chains again by the tree's branches and leaves, if asked (flow/cts/scan_restitch.tcl)
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH) eq "1"} {
+  source $::env(SCAN_RESTITCH_TCL)
+  estimate_parasitics -placement
+}
+
 # Repair setup at the slow corner and hold at the fast one. The hold-buffer cells, which the
 # platform bars everywhere, are freed here, because each stands for three or four plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
