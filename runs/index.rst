@@ -23,6 +23,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 14    156405d   release: whole run      +5.1      0          +5.2   0         0     20,738, 49.6%     r14_release.rst
 15    ea5a559   reports of Run 14's db  +5.1      0          +5.2   n/a       n/a   20,738, 49.6%     r15_corner_power.rst,
                                                                                                       r15_worst_paths.rst
+16    64cd056   global route, trial C   +9.0      0          +10.0  0         n/a   n/a               r16_power_measure.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
@@ -34,4 +35,7 @@ overflow is Run 11's global route. Run 14 is the release
 run: a whole ``make signoff`` from an empty build folder on a clean clone of 156405d, in one stretch;
 SIGNOFF PASS, every own check passes, and every figure equals Run 13's. Run 15 ran no flow stage: it read Run 14's release database for release 1.0.1, with sign-off's
 power and drop at SS and FF, the views' worst paths and endpoints, a count of the hold buffers, and
-``signoff run --release``.
+``signoff run --release``. Run 16 measured Run 14's power by class and tried clock buffers sized to
+their load and scan chains ordered again after the tree, from Run 14's placed database through
+global routing in build folders of their own; its row is trial C at global route (the flow's own
+estimate), flow of 64cd056 with both switches on.

@@ -36,6 +36,15 @@ release database gave SIGNOFF PASS under the release bars (29 checks pass, nothi
 lock check's 3 of 3 and every figure equal to Run 14's (`runs/r15_corner_power.rst`, Release check). The picture is the release run's final placement, its 147,107 logic cells coloured
 by unit (the two scripts of `make image`, run by hand on its `6_final.odb`).
 
+Work towards release 1.1, the power and area recovery, has begun and changes nothing by default.
+Run 16 (`runs/r16_power_measure.rst`) measured where release 1.0's power goes (the clock network
+takes 11.96 of the logic's 31.70 mW at TT, nearly all in BUFx24 cells; 85% of the 12,436 hold buffers
+serve scan links between clock branches) and tried two changes at the clock tree stage, which
+`make cts CLOCK_TREE_SIZING=1 SCAN_RESTITCH=1` turns on: clock buffers sized to their load, and the
+scan chains ordered again by the tree's branches. Judged at the tree stage and at global routing,
+they cut the tree's estimated power by 29% and the hold buffers from 12,436 to 2,395; no layout with
+them has been routed in detail or signed off.
+
 ## RTL freeze
 
 The RTL is frozen at commit c012b4d with `LANES` = 3. That netlist gives 128,857 synthesized cells and
@@ -89,6 +98,7 @@ of a working session.
 | `make views` | after a whole sign-off run, the hand-off views of the final database in `build/jungfrau_ce/views` (`VIEWS=DIR` elsewhere): the LEF abstract, checked by `scripts/check_abstract.py`; the netlist with and without physical cells; sign-off's SPEF of each corner; for each corner and mode the SDC as signed off and the Liberty; clock and worst-path reports at SS and FF, and the 20 worst setup and hold endpoints with their clock arrivals, in `views/reports` |
 | `make clock-tree` | insertion delay, register skew (gated and plain branches apart from the SRAMs), register clock-pin slew and the SRAM lead at each corner and mode, `reports/clock_tree.rpt` |
 | `make corner-power` | after a whole sign-off run, sign-off's `power` and `ir` checks at SS and FF on the final database (`signoff/jungfrau_ce_SS.toml`, `signoff/jungfrau_ce_FF.toml`, each `--only power,ir` into `build/jungfrau_ce/signoff_corner/CORNER`), then for SS, TT and FF a summary (`scripts/power_report.py`: power by component, leakage by Vt flavour, each rail's drop and nearest feed point) and drop maps in `views/reports`; `make signoff` runs it |
+| `make power-classes` | after `make corner-power`, each corner's per-instance power split by class: the clock network by level with its cell sizes and loads, the registers by unit and clock gate, the hold buffers by the endpoint that they serve and by the clock branches of launch and capture (`views/reports/power_classes_CORNER.rpt`) |
 | `make image`, `make congestion-map`, `make ir-map` | pictures in `build/jungfrau_ce/reports`: the placement by unit, the tracks used in each gcell of the global-routed database, and each rail's static drop from sign-off's `ir` folder |
 | `scripts/ir_placed.tcl` | the static drop of a placed database, on sign-off's feed points with a sign-off run's instance power, for judging the grid before routing (sign-off's own `ir` needs routed wires) |
 | `python3 scripts/pin_table.py build/jungfrau_ce/views/jungfrau_ce.lef doc/integration.rst` | regenerates the pin table of the integration notes from the abstract |
