@@ -370,13 +370,18 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run signoff/jungfrau_ce.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
+# The tool's release bars on the final database, after a whole sign-off run; nothing may be open.
+# Run it from a clone that lies beside the locked files, so that its lock check compares them.
+release-check:
+	signoff run signoff/jungfrau_ce.toml --release -j $(NUM_CORES) --out $(BUILD_DIR)/signoff_release
+
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
 # The finish step writes the final database along with the DEF
 $(FINAL_ODB): $(RESULTS)/6_final.def
 
-.PHONY: clock-tree views signoff-run reset-xcheck
+.PHONY: clock-tree views signoff-run release-check reset-xcheck
 
 clean:
 	rm -rf $(BUILD_DIR)

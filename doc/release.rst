@@ -73,6 +73,15 @@ with that commit's ``runs/signoff.csv``: ``make signoff NUM_CORES=8`` from an em
 clone of ``v1.0.1`` with its ``build`` linked to the same folder, as Run 15 did. ``make signoff`` at
 ``v1.0.1`` itself runs the same flow files but has not been run whole.
 
+Making a release
+~~~~~~~~~~~~~~~~
+
+From release 1.0.1 on, a release run is a clean clone of the release commit that lies beside the
+locked files, so that sign-off's ``lock`` check compares them, with an empty build folder:
+``make signoff NUM_CORES=8`` (sign-off, the power and drop at SS and FF, and every own check), then
+``make release-check`` (``signoff run --release`` on the same database) and ``make power-classes``.
+Its record shows the lock check's lines and the release bars' verdict.
+
 Release 1.0
 -----------
 

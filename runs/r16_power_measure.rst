@@ -194,8 +194,10 @@ the tracks), 1,567,416 um of wire before the repairs, 552 hold endpoints and 544
 hold endpoint at +10.0 ps, setup at +9.0 ps with 4 endpoints under the 10 ps margin (the worst at
 the angle unit's sums), in 29 minutes. Its hold buffers in all: 2,395, 19% of Run 14's 12,436 and
 within the half that release 1.1 aims at. The same stage with both switches off (a fourth build
-folder, flow of 64cd056) repeated Run 14's tree stage line for line: 3,604 resized, 214 inserted and
-7 cloned cells in the setup repair to +16.0 ps, and 12,630 hold endpoints.
+folder, flow of 64cd056) repeated Run 14's tree stage in every figure that its log gives: 3,604
+resized, 214 inserted and 7 cloned cells in the setup repair to +16.0 ps with 12 endpoints under the
+margin, 12,630 hold endpoints, the last pass's 957 hold buffers and -28.9 ps left at lane 2's
+``count[3]``, and 10,800 hold buffers in its database.
 
 What is left
 ------------

@@ -97,6 +97,7 @@ of a working session.
 | `make finish`, `make signoff` | the final database and GDS, then the whole sign-off run, the power and drop at SS and FF (`make corner-power`) and every own check; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | after a whole sign-off run, the hand-off views of the final database in `build/jungfrau_ce/views` (`VIEWS=DIR` elsewhere): the LEF abstract, checked by `scripts/check_abstract.py`; the netlist with and without physical cells; sign-off's SPEF of each corner; for each corner and mode the SDC as signed off and the Liberty; clock and worst-path reports at SS and FF, and the 20 worst setup and hold endpoints with their clock arrivals, in `views/reports` |
 | `make clock-tree` | insertion delay, register skew (gated and plain branches apart from the SRAMs), register clock-pin slew and the SRAM lead at each corner and mode, `reports/clock_tree.rpt` |
+| `make release-check` | after a whole sign-off run, `signoff run --release` on the final database into `build/jungfrau_ce/signoff_release`: the tool's release bars, under which nothing may be open. A release run is cloned beside the locked files, so that the lock check compares them, and reads these bars on its database |
 | `make corner-power` | after a whole sign-off run, sign-off's `power` and `ir` checks at SS and FF on the final database (`signoff/jungfrau_ce_SS.toml`, `signoff/jungfrau_ce_FF.toml`, each `--only power,ir` into `build/jungfrau_ce/signoff_corner/CORNER`), then for SS, TT and FF a summary (`scripts/power_report.py`: power by component, leakage by Vt flavour, each rail's drop and nearest feed point) and drop maps in `views/reports`; `make signoff` runs it |
 | `make power-classes` | after `make corner-power`, each corner's per-instance power split by class: the clock network by level with its cell sizes and loads, the registers by unit and clock gate, the hold buffers by the endpoint that they serve and by the clock branches of launch and capture (`views/reports/power_classes_CORNER.rpt`) |
 | `make image`, `make congestion-map`, `make ir-map` | pictures in `build/jungfrau_ce/reports`: the placement by unit, the tracks used in each gcell of the global-routed database, and each rail's static drop from sign-off's `ir` folder |
