@@ -38,11 +38,15 @@ INPUTS_eco = $(SHARED_INPUTS) $(wildcard flow/eco/*.tcl)
 INPUTS_gds = scripts/def_wire_ends.py
 TOOLS = $(shell yosys -V; openroad -version)
 
-# Switches of the release 1.1 work at the clock tree stage (flow/stages/cts.mk), off by default; a
-# stage's stamp holds its switches, so that turning one reruns the stage
+# Switches of the release 1.1 work, at the clock tree stage (flow/stages/cts.mk) and the ECO's swap
+# step (flow/eco/vt_recovery.tcl), off by default; a stage's stamp holds its switches, so that
+# turning one reruns the stage
 CLOCK_TREE_SIZING ?= 0
 SCAN_RESTITCH ?= 0
 STAGE_SWITCHES_cts = CLOCK_TREE_SIZING=$(CLOCK_TREE_SIZING) SCAN_RESTITCH=$(SCAN_RESTITCH)
+ECO_VT_RECOVERY ?= 0
+ECO_VT_RECOVERY_REGISTERS ?= 0
+STAGE_SWITCHES_eco = ECO_VT_RECOVERY=$(ECO_VT_RECOVERY) ECO_VT_RECOVERY_REGISTERS=$(ECO_VT_RECOVERY_REGISTERS)
 
 # From the ECO stage on, the RVT and SRAM flavours are read too: the ECO swaps cells between
 # flavours, which share footprints and pins (flow/eco/repair_routed.tcl). The stages before it map
@@ -124,7 +128,7 @@ $(ECO_SPEF): $(RESULTS)/5_3_fillcell.odb $(STAMPS)/extract.hash
 ECO_COMMON = ECO_INPUT_SDC=5_1_grt.sdc ECO_MODE_SDC=flow/constraints/func.sdc ECO_SPEF=$(ECO_SPEF)
 $(RESULTS)/5_4_eco_swap.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SPEF) $(STAMPS)/eco.hash
 	$(ORFS) $(FINAL_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_swap \
-		ECO_STEP=swap ECO_INPUT_ODB=5_3_fillcell.odb ECO_OUTPUT_ODB=$@.new $(ECO_COMMON)
+		ECO_STEP=swap ECO_VT_RECOVERY=$(ECO_VT_RECOVERY) ECO_VT_RECOVERY_REGISTERS=$(ECO_VT_RECOVERY_REGISTERS) ECO_INPUT_ODB=5_3_fillcell.odb ECO_OUTPUT_ODB=$@.new $(ECO_COMMON)
 	mv $@.new $@
 
 # Repair what the swaps leave with new and resized cells, and route their nets again

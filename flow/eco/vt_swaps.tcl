@@ -92,6 +92,12 @@ proc try_swap {inst twin why} {
   return 1
 }
 
+# Leakage recovery first, if asked (flow/eco/vt_recovery.tcl), so that the skew, slew and hold swaps
+# below work on the flavours that it leaves
+if {[info exists ::env(ECO_VT_RECOVERY)] && $::env(ECO_VT_RECOVERY) eq "1"} {
+  source [file join [file dirname [info script]] vt_recovery.tcl]
+}
+
 # Clock slew: a faster flavour of the driver of each register clock pin over the limit. The SRAMs'
 # clock pins have their own limits in their Liberty view.
 set drivers {}

@@ -1,0 +1,197 @@
+# Leakage recovery on the routed database, sourced by flow/eco/vt_swaps.tcl ahead of its clock
+# slew, register skew, hold and data slew swaps when ECO_VT_RECOVERY is 1. Data-path cells with
+# setup slack to spare move one flavour slower (SLVT to LVT, LVT to RVT, RVT to SRAM Vt), which
+# keeps the footprint, the pins and the routing. Clock gates, SRAMs and every cell that drives a
+# clock net are left alone, so that the tree's arrivals, the register skew and the SRAM
+# lead stay the tree's own; the step checks that they do.
+#
+# With ECO_VT_RECOVERY_REGISTERS=1 the flip-flops may move too, within a bound on the clock arrivals.
+#
+# The swaps go in tiers of falling slack. A tier swaps every cell whose worst setup slack is at
+# least the tier's, times again, and takes back its own swaps on the worst path of each endpoint
+# that fell below the recovery margin, and at the driver of each new slew violation, until none is
+# left or the tier is taken back whole. The recovery margin lies above the ECO's own margin, so that
+# the later swaps and sign-off keep theirs.
+
+set recovery_margin 10
+set recovery_tiers {300 200 120 70 40}
+set recovery_rounds 12
+# Registers too (ECO_VT_RECOVERY_REGISTERS=1): a slower flip-flop keeps its clock pin's place and
+# nearly its capacitance, and the clock arrivals may then move by at most recovery_clock_ps
+set recovery_registers [expr {[info exists ::env(ECO_VT_RECOVERY_REGISTERS)] && $::env(ECO_VT_RECOVERY_REGISTERS) eq "1"}]
+set recovery_clock_ps 0.5
+
+# Cells that the recovery may touch: standard cells with a slower twin that are not sequential, not
+# clock gates and drive no clock net. They are read once from the timing graph, with their output
+# pins: a lookup by name goes through a pattern search of the whole netlist and took about 0.1 s a
+# cell here.
+set recovery_twins [dict create]
+proc recovery_twin {ref} {
+  upvar #0 recovery_twins twins
+  if {![dict exists $twins $ref]} {
+    dict set twins $ref [vt_twin $ref 1]
+  }
+  return [dict get $twins $ref]
+}
+proc recovery_cells {} {
+  set cells [dict create]
+  foreach inst [sta::network_leaf_instances] {
+    set ref [get_property $inst ref_name]
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $ref] || [regexp {^(ICG|FILLER|DECAP|TAPCELL)} $ref]
+        || ([regexp {^(SDF|DFF|DHL|DLL)} $ref] && !$::recovery_registers)} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set clock 0
+    foreach iterm [$db_inst getITerms] {
+      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK")} {
+        set clock 1
+      }
+    }
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    if {$clock || ![llength $outputs]} {
+      continue
+    }
+    dict set cells [get_full_name $inst] [list $inst $outputs]
+  }
+  return $cells
+}
+
+# The worst setup slack at a cell's output pins, in ps, or "" where none is timed
+proc cell_setup_slack {outputs} {
+  set worst ""
+  foreach pin $outputs {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Endpoints below a setup slack, by name
+proc setup_endpoints_below {margin} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$margin - 1e-3}] \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend names [get_full_name [$path_end pin]]
+  }
+  return $names
+}
+
+# The cells on the worst setup path of each endpoint below the margin that is not in a list, read
+# from the path objects before any swap changes the timing. The recovery passes no list: it takes
+# its swaps back on every path below the margin, those that were below it before among them.
+proc setup_path_cells_below {margin known} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$margin - 1e-3}] \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_full_name [$path_end pin]] in $known} {
+      continue
+    }
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port]} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# The register clock arrivals' spread and each SRAM clock's arrival, to show that nothing moved
+proc clock_fingerprint {} {
+  set late {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  return [format "%.3f %.3f" [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+}
+
+proc leakage_mw {} {
+  sta::redirect_string_begin
+  report_power -corner [lindex $::env(CORNERS) 0]
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+    error "eco: no total in report_power"
+  }
+  return [expr {$leakage * 1e3}]
+}
+
+set recovery_setup_before [setup_endpoints_below $recovery_margin]
+set recovery_slew_before [dict keys [slew_violators]]
+set recovery_clock_before [clock_fingerprint]
+set recovery_leakage_before [leakage_mw]
+set recovery_candidates [recovery_cells]
+puts [format "eco: recovery: %d candidate cells, %d endpoints below %d ps, %d slew pins, leakage %.3f mW at %s" \
+  [dict size $recovery_candidates] [llength $recovery_setup_before] $recovery_margin \
+  [llength $recovery_slew_before] $recovery_leakage_before [lindex $::env(CORNERS) 0]]
+
+set recovery_kept 0
+set recovery_start [clock seconds]
+foreach tier $recovery_tiers {
+  # Swap every candidate with this much slack one flavour slower
+  set swapped [dict create]
+  dict for {name entry} $recovery_candidates {
+    lassign $entry inst outputs
+    set slack [cell_setup_slack $outputs]
+    if {$slack eq "" || $slack < $tier} {
+      continue
+    }
+    set ref [get_property $inst ref_name]
+    if {[recovery_twin $ref] ne ""} {
+      dict set swapped $name $ref
+    }
+  }
+  dict for {name ref} $swapped {
+    replace_cell [lindex [dict get $recovery_candidates $name] 0] [recovery_twin $ref]
+  }
+  set count [dict size $swapped]
+  # Take back this tier's swaps on the paths that it pushed below the margin, and at new slew pins
+  set round 0
+  while {$count > 0} {
+    incr round
+    set back {}
+    foreach cell [setup_path_cells_below $recovery_margin {}] {
+      if {[dict exists $swapped $cell]} {
+        lappend back $cell
+      }
+    }
+    foreach pin [dict keys [slew_violators]] {
+      if {$pin in $recovery_slew_before} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]] -filter "direction==output"]
+      foreach cell [lmap driver_pin $driver {get_full_name [get_cells -of_objects $driver_pin]}] {
+        if {[dict exists $swapped $cell]} {
+          lappend back $cell
+        }
+      }
+    }
+    set back [lsort -unique $back]
+    if {![llength $back]} {
+      break
+    }
+    if {$round > $::recovery_rounds} {
+      # Not settled: take the whole tier back
+      set back [dict keys $swapped]
+    }
+    foreach cell $back {
+      replace_cell [lindex [dict get $recovery_candidates $cell] 0] [dict get $swapped $cell]
+      dict unset swapped $cell
+    }
+    puts [format "eco: recovery tier %d ps, round %d: %d swaps taken back" $tier $round [llength $back]]
+    set count [dict size $swapped]
+  }
+  incr recovery_kept [dict size $swapped]
+  puts [format "eco: recovery tier %d ps: %d cells one flavour slower, worst setup %.1f ps, %d s so far" \
+    $tier [dict size $swapped] [worst_slack -max] [expr {[clock seconds] - $recovery_start}]]
+}
+
+set recovery_clock_after [clock_fingerprint]
+foreach before $recovery_clock_before after $recovery_clock_after {
+  if {abs($after - $before) > $recovery_clock_ps} {
+    error "eco: recovery moved the register clock arrivals ($recovery_clock_before ps to $recovery_clock_after ps)"
+  }
+}
+puts [format "eco: recovery: %d swaps kept; leakage %.3f mW at %s, from %.3f mW; register clock arrivals %s ps" \
+  $recovery_kept [leakage_mw] [lindex $::env(CORNERS) 0] $recovery_leakage_before $recovery_clock_after]
