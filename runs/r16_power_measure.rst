@@ -199,13 +199,83 @@ resized, 214 inserted and 7 cloned cells in the setup repair to +16.0 ps with 12
 margin, 12,630 hold endpoints, the last pass's 957 hold buffers and -28.9 ps left at lane 2's
 ``count[3]``, and 10,800 hold buffers in its database.
 
+Leakage recovery on the routed database
+---------------------------------------
+
+``flow/eco/vt_recovery.tcl`` runs in the ECO's swap step ahead of its clock-slew, register-skew,
+hold and data-slew swaps when ``ECO_VT_RECOVERY=1``. It moves data-path cells with setup slack one
+flavour slower (SLVT to LVT, LVT to RVT, RVT to SRAM Vt), which keeps footprints and wires, in tiers
+of falling slack (300, 200, 120, 70 and 40 ps at the slow corner): a tier swaps every cell with that
+much slack, times again, and takes its own swaps back on the worst path of every endpoint below a
+10 ps margin and at every new slew violation, round after round, or takes the whole tier back if it
+has not settled. Clock gates, SRAMs and every cell that drives a clock net are left alone, and the
+step fails if the register clock arrivals move (by more than 0.5 ps when flip-flops may move).
+
+It ran on Run 14's routed database (``5_3_fillcell.odb`` with Run 14's extraction, copied into a
+folder of its own) through the swap step alone, with both corners loaded as the ECO loads them. The
+first version, with six rounds a tier and no register, gave:
+
+.. code-block:: text
+
+   eco: read, 5_3_fillcell.odb, setup: worst slack 5.1 ps, 0 endpoints below 5 ps
+   eco: read, 5_3_fillcell.odb, hold: worst slack -5.8 ps, 52 endpoints below 5 ps
+   eco: recovery: 124690 candidate cells, 4 endpoints below 10 ps, 3 slew pins, leakage 3.090 mW at slow
+   eco: recovery tier 300 ps: 47101 cells one flavour slower, worst setup 5.4 ps, 40 s so far
+   eco: recovery tier 200 ps: 60055 cells one flavour slower, worst setup 6.4 ps, 80 s so far
+   eco: recovery tier 120 ps: 33433 cells one flavour slower, worst setup 7.8 ps, 138 s so far
+   eco: recovery tier 70 ps, round 7: 29274 swaps taken back
+   eco: recovery tier 40 ps, round 7: 35266 swaps taken back
+   eco: recovery: 140589 swaps kept; leakage 2.570 mW at slow, from 3.090 mW; register clock arrivals unchanged (344.864 585.021 ps)
+   eco: register skew on late arrivals at the slow corner 94.5 ps, from 107.3 ps, with 4 leaf drivers swapped (aim 96 ps)
+   eco: after the Vt swaps, setup: worst slack 7.8 ps, 0 endpoints below 5 ps
+   eco: after the Vt swaps, hold: worst slack 5.2 ps, 0 endpoints below 5 ps
+   eco: after the Vt swaps, slew: 0 pins over their limit
+
+The leakage is the timer's own at the slow corner, the SRAMs' 1.03 mW included, so the logic's
+fell from about 2.06 to 1.54 mW, by a quarter; release 1.1 aims at 40% by sign-off's figure at SS.
+The swaps count each step of a cell, so one cell may count twice (LVT to RVT, then RVT to SRAM Vt).
+The 70 and 40 ps tiers did not settle within six rounds and were taken back whole; the register
+skew step and the hold and slew swaps ended as on Run 14's own ECO, and setup rose from +5.1 to
++7.8 ps. The first attempt of this step looked each cell up by name and took about 0.1 s a cell
+(113 s for 1,000 cells in a timing session on the same database), and was stopped after 24 minutes;
+the step now reads the cells once from the timing graph and took 7 minutes in all.
+
+The committed version takes up to twelve rounds a tier and, with ``ECO_VT_RECOVERY_REGISTERS=1``,
+moves flip-flops too, within 0.5 ps of movement of the register clock arrivals. Its run on the same
+database, registers included:
+
+.. code-block:: text
+
+   eco: recovery: 143273 candidate cells, 4 endpoints below 10 ps, 3 slew pins, leakage 3.090 mW at slow
+   eco: recovery tier 300 ps: 62152 cells one flavour slower, worst setup 5.4 ps, 48 s so far
+   eco: recovery tier 200 ps: 73528 cells one flavour slower, worst setup 6.3 ps, 103 s so far
+   eco: recovery tier 120 ps: 30584 cells one flavour slower, worst setup 7.4 ps, 179 s so far
+   eco: recovery tier 70 ps: 0 cells one flavour slower, worst setup 7.4 ps, 344 s so far
+   eco: recovery tier 40 ps: 0 cells one flavour slower, worst setup 7.4 ps, 565 s so far
+   eco: recovery: 166264 swaps kept; leakage 2.160 mW at slow, from 3.090 mW; register clock arrivals 344.864 584.719 ps
+   eco: register skew on late arrivals at the slow corner 95.9 ps, from 107.1 ps, with 3 leaf drivers swapped (aim 96 ps)
+   eco: after the Vt swaps, setup: worst slack 7.4 ps, 0 endpoints below 5 ps
+   eco: after the Vt swaps, hold: worst slack 2.4 ps, 9 endpoints below 5 ps
+   eco: after the Vt swaps, slew: 0 pins over their limit
+
+The logic's leakage at the slow corner fell from about 2.06 to 1.13 mW, by 45%, and the latest
+register clock arrival moved by 0.3 ps. The 70 ps tier came down to 22 swaps to take back in its
+twelfth round and was then taken back whole, as was the 40 ps tier, so more rounds or a narrower
+take-back would keep more. Nine hold endpoints stayed under the ECO's 5 ps margin after its hold
+swaps (worst +2.4 ps), which the ECO's repair step, not run here, would meet with new hold buffers
+and incremental routing; without the registers the swaps alone had met every one.
+
 What is left
 ------------
 
-None of these layouts has been routed in detail, so neither sign-off's power nor the routed
-timing, skew, slew, drop or the router's memory is known for them. Trial C's setup at global routing
+None of the tree-stage trials has been routed in detail, so neither sign-off's power nor the
+routed timing, skew, slew, drop or the router's memory is known for them: a detailed route of trial C
+was started and stopped 25 minutes in, during its first iteration (36 GB), to give the machine's
+memory to the leakage recovery trial, and gives no figure. The leakage recovery was tried on release
+1.0's routed database only, and sign-off has not read its result. Trial C's setup at global routing
 (+9.0 ps, 4 endpoints under the margin) is thinner than Run 14's (+10.0 ps) and is for the routed
-ECO to hold at 5 ps. The re-ordered chains add about 36,000 um of wire (2.3%). The Vt recovery, the
-hold repair's new settings and the ECO's guard on register skew and the SRAM lead (design review P3)
-are not written yet, and the RTL is unchanged. ``CLOCK_TREE_SIZING`` and ``SCAN_RESTITCH`` stay off
-by default until a whole run with them signs off.
+ECO to hold at 5 ps. The re-ordered chains add about 36,000 um of wire (2.3%). A recovery before routing
+that may also size cells down, and the hold repair's new settings, are not written yet; the ECO's
+recovery leaves the clock network alone and checks its arrivals (design review P3), and the RTL is
+unchanged. ``CLOCK_TREE_SIZING``, ``SCAN_RESTITCH`` and ``ECO_VT_RECOVERY`` stay off by default
+until a whole run with them signs off.

@@ -39,11 +39,15 @@ by unit (the two scripts of `make image`, run by hand on its `6_final.odb`).
 Work towards release 1.1, the power and area recovery, has begun and changes nothing by default.
 Run 16 (`runs/r16_power_measure.rst`) measured where release 1.0's power goes (the clock network
 takes 11.96 of the logic's 31.70 mW at TT, nearly all in BUFx24 cells; 85% of the 12,436 hold buffers
-serve scan links between clock branches) and tried two changes at the clock tree stage, which
-`make cts CLOCK_TREE_SIZING=1 SCAN_RESTITCH=1` turns on: clock buffers sized to their load, and the
-scan chains ordered again by the tree's branches. Judged at the tree stage and at global routing,
-they cut the tree's estimated power by 29% and the hold buffers from 12,436 to 2,395; no layout with
-them has been routed in detail or signed off.
+serve scan links between clock branches) and tried three changes, each behind a switch that is off:
+clock buffers sized to their load (`CLOCK_TREE_SIZING=1`) and the scan chains ordered again by the
+tree's branches (`SCAN_RESTITCH=1`), both at the clock tree stage, and a leakage recovery that moves
+cells with slack to slower Vt flavours in the ECO's swap step (`ECO_VT_RECOVERY=1`). Judged at the
+tree stage and at global routing, the first two cut the tree's estimated power by 29% and the hold
+buffers from 12,436 to 2,395; on release 1.0's routed database the third cut the logic's leakage at
+the slow corner by a quarter, or by 45% with the flip-flops included (`ECO_VT_RECOVERY_REGISTERS=1`),
+with setup at +7.4 ps or better. No layout with them has been routed in detail or signed
+off.
 
 ## RTL freeze
 
