@@ -85,41 +85,31 @@ proc strips {flops count} {
   return $result
 }
 
-# Order one strip: its flip-flops grouped by gate, the groups by the mean height of their
-# flip-flops, so that the chain runs north and back; within a group by leaf driver, the leaf
-# clusters by height, and within a cluster by height
-proc strip_order {flops} {
+# Group flip-flops by one of their fields, and order the groups by the mean height of their members
+proc groups_by_height {flops field} {
   set groups [dict create]
   foreach flop $flops {
-    dict lappend groups [lindex $flop 3] $flop
+    dict lappend groups [lindex $flop $field] $flop
   }
   set keyed {}
-  foreach gate [dict keys $groups] {
-    set members [dict get $groups $gate]
+  dict for {key members} $groups {
     set sum 0
     foreach flop $members {
       incr sum [lindex $flop 2]
     }
-    lappend keyed [list [expr {$sum / [llength $members]}] $gate]
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
   }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# Order one strip: its flip-flops grouped by gate, the groups by the mean height of their
+# flip-flops, so that the chain runs north and back; within a group by leaf driver, the leaf
+# clusters by height, and within a cluster by height
+proc strip_order {flops} {
   set ordered {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    set gate [lindex $entry 1]
-    set leaves [dict create]
-    foreach flop [dict get $groups $gate] {
-      dict lappend leaves [lindex $flop 4] $flop
-    }
-    set leaf_keyed {}
-    foreach leaf [dict keys $leaves] {
-      set members [dict get $leaves $leaf]
-      set sum 0
-      foreach flop $members {
-        incr sum [lindex $flop 2]
-      }
-      lappend leaf_keyed [list [expr {$sum / [llength $members]}] $leaf]
-    }
-    foreach leaf_entry [lsort -integer -index 0 $leaf_keyed] {
-      lappend ordered {*}[lsort -integer -index 2 [dict get $leaves [lindex $leaf_entry 1]]]
+  foreach gate_group [groups_by_height $flops 3] {
+    foreach leaf_group [groups_by_height $gate_group 4] {
+      lappend ordered {*}[lsort -integer -index 2 $leaf_group]
     }
   }
   # Keep a synchroniser's first stage off the chain's end
