@@ -80,7 +80,8 @@ From release 1.0.1 on, a release run is a clean clone of the release commit that
 locked files, so that sign-off's ``lock`` check compares them, with an empty build folder:
 ``make signoff NUM_CORES=8`` (sign-off, the power and drop at SS and FF, and every own check), then
 ``make release-check`` (``signoff run --release`` on the same database) and ``make power-classes``.
-Its record shows the lock check's lines and the release bars' verdict.
+Its record shows the lock check's lines and the release bars' verdict. The last two targets came
+after tag ``v1.0.1``, whose release check Run 15 ran by hand with the same command.
 
 Release 1.0
 -----------
