@@ -39,13 +39,14 @@ INPUTS_gds = scripts/def_wire_ends.py
 TOOLS = $(shell yosys -V; openroad -version)
 
 # Switches of the release 1.1 work, at the clock tree stage (flow/stages/cts.mk) and the ECO's swap
-# step (flow/eco/vt_recovery.tcl), off by default; a stage's stamp holds its switches, so that
-# turning one reruns the stage
-CLOCK_TREE_SIZING ?= 0
-SCAN_RESTITCH ?= 0
+# step (flow/eco/vt_recovery.tcl), on by default from release 1.1 (all 0 builds release 1.0's tree
+# and ECO); a stage's stamp holds its switches, so that turning one reruns the stage
+CLOCK_TREE_SIZING ?= 1
+SCAN_RESTITCH ?= 1
+export CLOCK_TREE_SIZING SCAN_RESTITCH
 STAGE_SWITCHES_cts = CLOCK_TREE_SIZING=$(CLOCK_TREE_SIZING) SCAN_RESTITCH=$(SCAN_RESTITCH)
-ECO_VT_RECOVERY ?= 0
-ECO_VT_RECOVERY_REGISTERS ?= 0
+ECO_VT_RECOVERY ?= 1
+ECO_VT_RECOVERY_REGISTERS ?= 1
 STAGE_SWITCHES_eco = ECO_VT_RECOVERY=$(ECO_VT_RECOVERY) ECO_VT_RECOVERY_REGISTERS=$(ECO_VT_RECOVERY_REGISTERS)
 
 # From the ECO stage on, the RVT and SRAM flavours are read too: the ECO swaps cells between

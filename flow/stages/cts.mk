@@ -38,17 +38,17 @@ export CTS_HOLD_SLACK_MARGIN = 10
 # Skip the stock metrics report, which takes ten minutes a stage at this size
 export SKIP_REPORT_METRICS = 1
 
-# Release 1.1 work, off by default so that the flow builds release 1.0's tree (Run 16's trials):
+# Release 1.1's tree, on by default (0 builds release 1.0's tree; Run 16's trials):
 # CLOCK_TREE_SIZING=1 builds the leaf clusters on BUFx6f and the tree levels on BUFx12f below a
 # BUFx24 root, in place of the BUFx24 that the builder takes everywhere by default, and
 # SCAN_RESTITCH=1 orders the scan chains again by the tree's gates and leaf drivers before the
 # repair (flow/cts/scan_restitch.tcl)
-CLOCK_TREE_SIZING ?= 0
+CLOCK_TREE_SIZING ?= 1
 ifeq ($(CLOCK_TREE_SIZING),1)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -root_buf BUFx24_ASAP7_75t_L \
 	-tree_buf BUFx12f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 endif
-export SCAN_RESTITCH ?= 0
+export SCAN_RESTITCH ?= 1
 export SCAN_RESTITCH_TCL = $(FLOW_DIR)/cts/scan_restitch.tcl
