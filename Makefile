@@ -39,12 +39,15 @@ INPUTS_gds = scripts/def_wire_ends.py
 TOOLS = $(shell yosys -V; openroad -version)
 
 # Switches of the release 1.1 work, at the clock tree stage (flow/stages/cts.mk) and the ECO's swap
-# step (flow/eco/vt_recovery.tcl), on by default from release 1.1 (all 0 builds release 1.0's tree
-# and ECO); a stage's stamp holds its switches, so that turning one reruns the stage
+# step (flow/eco/vt_recovery.tcl), on by default from release 1.1; at 0 they leave out that part of
+# the recovery, for comparing trials. They do not rebuild release 1.0, which is rebuilt from its own
+# commit (doc/release.rst). A stage's stamp holds its switches, so that turning one reruns the stage.
 CLOCK_TREE_SIZING ?= 1
+CLOCK_BUFFER_SIZING ?= 1
 SCAN_RESTITCH ?= 1
-export CLOCK_TREE_SIZING SCAN_RESTITCH
-STAGE_SWITCHES_cts = CLOCK_TREE_SIZING=$(CLOCK_TREE_SIZING) SCAN_RESTITCH=$(SCAN_RESTITCH)
+export CLOCK_TREE_SIZING CLOCK_BUFFER_SIZING SCAN_RESTITCH
+STAGE_SWITCHES_cts = CLOCK_TREE_SIZING=$(CLOCK_TREE_SIZING) CLOCK_BUFFER_SIZING=$(CLOCK_BUFFER_SIZING) \
+	SCAN_RESTITCH=$(SCAN_RESTITCH)
 ECO_VT_RECOVERY ?= 1
 ECO_VT_RECOVERY_REGISTERS ?= 1
 STAGE_SWITCHES_eco = ECO_VT_RECOVERY=$(ECO_VT_RECOVERY) ECO_VT_RECOVERY_REGISTERS=$(ECO_VT_RECOVERY_REGISTERS)

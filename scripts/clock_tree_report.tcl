@@ -498,6 +498,19 @@ dict for {clock_name tree} $trees {
   lappend rows $row
 }
 
+# The clock network's own power at this corner (the cells that OpenSTA counts in its Clock group:
+# tree buffers and inverters and the clock gates), with the clocks' activity and the tool's default
+# activity elsewhere, to compare trees with one another. It is no check, and not sign-off's power.
+sta::redirect_string_begin
+report_power
+set power_text [sta::redirect_string_end]
+if {[regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+  puts [format "clock_tree_report: clock network power %.3f mW (internal %.3f, switching %.3f, leakage %.4f) at %s" \
+    [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] $corner]
+} else {
+  result "clock power" 0 "report_power gave no Clock row"
+}
+
 # Summary
 set header {corner mode clock registers SRAMs cells min_ps mean_ps max_ps skew_ps reg_min reg_max reg_skew SRAM_ps reg_slew max_slew_ps slack_ps over}
 set line_format "%-6s %-10s %-8s %9s %5s %6s %7s %7s %7s %7s %7s %7s %8s %13s %8s %11s %8s %5s"

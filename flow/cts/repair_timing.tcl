@@ -18,7 +18,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# Balance the branches of the tree before anything is timed against it
+# Size the clock buffers to their loads (CLOCK_BUFFER_SIZING=1), then balance the branches of the
+# tree before anything is timed against it
+if {[info exists ::env(CLOCK_SIZE_TCL)] && $::env(CLOCK_SIZE_TCL) ne ""} {
+  source $::env(CLOCK_SIZE_TCL)
+}
 source $::env(CLOCK_BALANCE_TCL)
 
 # Collect the nets of the plain clk tree, below the port and through buffers only
@@ -44,29 +48,46 @@ while {[llength $queue] > 0} {
 puts "repair_timing: [llength $tree_nets] nets in the plain clk tree"
 
 # Pick the tree net nearest to a point among those that arrive within 80 ps before a target, or
-# else the latest one before it
-proc tree_net_before {tree_nets target pin_x pin_y} {
+# else the latest one before it. Only nets whose driver lies within reach of the point count, since
+# the buffer stands at the driver and its wire runs to the point. With none in reach, the nearest
+# net before the target is taken if far is 1, and none otherwise.
+proc tree_net_before {tree_nets target pin_x pin_y reach far} {
   set best ""
   set best_distance 0
   set latest ""
+  set nearest ""
+  set nearest_distance 0
   foreach candidate $tree_nets {
     lassign $candidate net x y arrival
     if {$arrival > $target} {
       continue
     }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $distance
+    }
+    if {$distance > $reach} {
+      continue
+    }
     if {$latest eq "" || $arrival > [lindex $latest 3]} {
       set latest $candidate
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$arrival >= $target - 80 && ($best eq "" || $distance < $best_distance)} {
       set best $candidate
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
+  if {$best ne ""} {
+    return $best
+  }
+  if {$latest ne ""} {
     return $latest
   }
-  return $best
+  if {$far} {
+    return $nearest
+  }
+  return ""
 }
 
 # Clock each SRAM from a buffer of its own, fed by a tree net that arrives, at the fast corner, the
@@ -74,8 +95,11 @@ proc tree_net_before {tree_nets target pin_x pin_y} {
 # 50 ps hold without buffers on its 300 inputs, and the request path has setup to spare. The buffer
 # stands beside the net's driver, so that the long wire to the macro loads only the new buffer and
 # not the tree below that net. A first guess allows 35 ps for the buffer, and the measured shortfall
-# moves the buffer to an earlier net in up to three rounds.
+# moves the buffer to an earlier net in up to three rounds. An earlier net can lie far from the
+# macro, so that its long wire makes the lead worse: each bank keeps the net that gave it the
+# largest lead of those measured, the last one included.
 set lead $::env(BANK_CLOCK_LEAD)
+set reach [expr {$::env(BANK_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
 set banks {}
 foreach inst [$block getInsts] {
@@ -105,6 +129,20 @@ foreach inst [$block getInsts] {
   lappend banks [list $inst $buffer $earliest [expr {$earliest - $lead - 35}]]
 }
 
+# The lead of a bank's SRAM as the buffer now stands, kept if it is the largest so far
+set ::bank_best [dict create]
+proc bank_lead {bank} {
+  upvar #0 bank_best best
+  lassign $bank inst buffer earliest
+  set arrival [get_property [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] arrival_min_rise]
+  set lead_now [expr {$earliest - $arrival}]
+  set name [$inst getName]
+  if {![dict exists $best $name] || $lead_now > [lindex [dict get $best $name] 0]} {
+    dict set best $name [list $lead_now [[$buffer findITerm A] getNet] {*}[$buffer getLocation]]
+  }
+  return [list $arrival $lead_now]
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   set moved 0
   set placed {}
@@ -112,7 +150,7 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $bank inst buffer earliest target
     set pin [$inst findITerm $::env(BANK_CLOCK_PIN)]
     if {$round > 1} {
-      set arrival [get_property [get_pins [$inst getName]/$::env(BANK_CLOCK_PIN)] arrival_min_rise]
+      lassign [bank_lead $bank] arrival
       set shortfall [expr {$lead - ($earliest - $arrival)}]
       puts [format "repair_timing: round %d, %s clock at %.0f ps, %.0f ps ahead of its registers" \
         $round [$inst getName] $arrival [expr {$earliest - $arrival}]]
@@ -123,7 +161,14 @@ for {set round 1} {$round <= 3} {incr round} {
       set target [expr {$target - $shortfall - 5}]
     }
     lassign [$pin getAvgXY] found pin_x pin_y
-    set candidate [tree_net_before $tree_nets $target $pin_x $pin_y]
+    # The first round takes a net in any case; later rounds move the buffer only within reach
+    set candidate [tree_net_before $tree_nets $target $pin_x $pin_y $reach [expr {$round == 1}]]
+    if {$candidate eq "" && $round > 1} {
+      puts [format "repair_timing: %s keeps its net, since no earlier one lies within %s um" \
+        [$inst getName] $::env(BANK_CLOCK_REACH_UM)]
+      lappend placed $bank
+      continue
+    }
     if {$candidate eq ""} {
       error "repair_timing: no clock tree net arrives $lead ps ahead of [$inst getName]"
     }
@@ -145,6 +190,26 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$moved == 0} {
     break
   }
+}
+
+# Go back to the best net where the last move made a bank's lead smaller
+set restored 0
+foreach bank $banks {
+  lassign $bank inst buffer
+  lassign [bank_lead $bank] arrival lead_now
+  lassign [dict get $::bank_best [$inst getName]] best_lead best_net best_x best_y
+  if {$best_lead > $lead_now && ($best_net ne [[$buffer findITerm A] getNet] || [list $best_x $best_y] ne [$buffer getLocation])} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $best_net
+    $buffer setLocation $best_x $best_y
+    incr restored
+    puts [format "repair_timing: %s clocked again from %s, which gave %.0f ps of lead (%.0f ps after the last move)" \
+      [$inst getName] [$best_net getName] $best_lead $lead_now]
+  }
+}
+if {$restored} {
+  estimate_parasitics -placement
 }
 
 # Report the lead that each SRAM got

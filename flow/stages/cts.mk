@@ -29,6 +29,12 @@ export CLOCK_LEAF_REACH_UM = 25
 # Lead of each SRAM's clock over its bank's registers at FF as measured after the tree. Run 10 lost
 # up to 25 ps of it between the tree (40 ps asked) and the routed design (23.5 ps at bank 0).
 export BANK_CLOCK_LEAD = 60
+# Each SRAM's clock buffer is fed from a tree net whose driver lies within this of the macro's clock
+# pin, where one exists: the buffer stands at that driver. On a trial with sized clock buffers a
+# buffer 128 um away gave the macro's clock pin 254.5 ps of slew at SS against its 227 ps, with
+# wires estimated from placement; the buffers of trial C stood 7 to 54 um away, and with 60 um a
+# bank found no earlier net and kept 36 ps of lead after the tree.
+export BANK_CLOCK_REACH_UM = 100
 
 # Repair after the tree with 20 ps of setup margin and 10 ps of hold margin beyond the 8 ps
 # uncertainty; global routing repairs to its own margins (route.mk)
@@ -38,7 +44,8 @@ export CTS_HOLD_SLACK_MARGIN = 10
 # Skip the stock metrics report, which takes ten minutes a stage at this size
 export SKIP_REPORT_METRICS = 1
 
-# Release 1.1's tree, on by default (0 builds release 1.0's tree; Run 16's trials):
+# Release 1.1's tree, on by default (0 leaves the builder's own buffer choice of release 1.0; Run
+# 16's trials):
 # CLOCK_TREE_SIZING=1 builds the leaf clusters on BUFx6f and the tree levels on BUFx12f below a
 # BUFx24 root, in place of the BUFx24 that the builder takes everywhere by default, and
 # SCAN_RESTITCH=1 orders the scan chains again by the tree's gates and leaf drivers before the
@@ -50,5 +57,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-tree_buf BUFx12f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 endif
+# CLOCK_BUFFER_SIZING=1 then sizes each clock buffer that the builder left larger than its load
+# needs, before the branches are balanced (flow/cts/size_clock_buffers.tcl): leaf drivers of at most
+# 12 register clock pins within 25 um take BUFx6f, the leaf clusters' own size, and drivers of at
+# most 8 loads within 60 um take BUFx12f, the tree levels' own size
+export CLOCK_BUFFER_SIZING ?= 1
+export CLOCK_SIZE_TCL = $(if $(filter 1,$(CLOCK_BUFFER_SIZING)),$(FLOW_DIR)/cts/size_clock_buffers.tcl)
+export CLOCK_SIZE_BUFFERS = BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_SIZE_LEAF_LOADS = 12
+export CLOCK_SIZE_LEAF_SPAN_UM = 25
+export CLOCK_SIZE_TRUNK_LOADS = 8
+export CLOCK_SIZE_TRUNK_SPAN_UM = 60
 export SCAN_RESTITCH ?= 1
 export SCAN_RESTITCH_TCL = $(FLOW_DIR)/cts/scan_restitch.tcl
