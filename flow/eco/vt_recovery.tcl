@@ -9,13 +9,16 @@
 #
 # The swaps go in tiers of falling slack. A tier swaps every cell whose worst setup slack is at
 # least the tier's, times again, and takes back its own swaps on the worst path of each endpoint
-# that fell below the recovery margin, and at the driver of each new slew violation, until none is
-# left or the tier is taken back whole. The recovery margin lies above the ECO's own margin, so that
-# the later swaps and sign-off keep theirs.
+# that fell below the recovery margin, and at the driver of each new slew violation. After
+# recovery_rounds such rounds it takes back its swaps in the whole fan-in cone of each endpoint still
+# below the margin, which ends the paths that a worst-path round finds one at a time, and after
+# recovery_cone_rounds of those it takes the tier back whole. The recovery margin lies above the
+# ECO's own margin, so that the later swaps and sign-off keep theirs.
 
 set recovery_margin 10
 set recovery_tiers {300 200 120 70 40}
-set recovery_rounds 12
+set recovery_rounds 6
+set recovery_cone_rounds 4
 # Registers too (ECO_VT_RECOVERY_REGISTERS=1): a slower flip-flop keeps its clock pin's place and
 # nearly its capacitance, and the clock arrivals may then move by at most recovery_clock_ps
 set recovery_registers [expr {[info exists ::env(ECO_VT_RECOVERY_REGISTERS)] && $::env(ECO_VT_RECOVERY_REGISTERS) eq "1"}]
@@ -98,13 +101,41 @@ proc setup_path_cells_below {margin known} {
   return [lsort -unique $cells]
 }
 
+# The cells in the fan-in cones of the endpoints below a setup slack, launching registers included
+proc setup_cone_cells_below {margin} {
+  set cells {}
+  foreach name [setup_endpoints_below $margin] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {![llength $pin]} {
+      error "eco: recovery: endpoint $name not found"
+    }
+    foreach cell [get_fanin -to $pin -flat -only_cells] {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
 # The register clock arrivals' spread and each SRAM clock's arrival, to show that nothing moved
 proc clock_fingerprint {} {
   set late {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
     lappend late [get_property $pin arrival_max_rise]
   }
-  return [format "%.3f %.3f" [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  set fingerprint [format "%.3f %.3f" [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins -quiet "[$inst getName]/$::env(BANK_CLOCK_PIN)"]
+      if {![llength $pin]} {
+        error "eco: recovery: no clock pin on [$inst getName]"
+      }
+      append fingerprint [format " %.3f" [get_property $pin arrival_min_rise]]
+    }
+  }
+  return $fingerprint
 }
 
 proc leakage_mw {} {
@@ -151,7 +182,12 @@ foreach tier $recovery_tiers {
   while {$count > 0} {
     incr round
     set back {}
-    foreach cell [setup_path_cells_below $recovery_margin {}] {
+    if {$round <= $::recovery_rounds} {
+      set below [setup_path_cells_below $recovery_margin {}]
+    } else {
+      set below [setup_cone_cells_below $recovery_margin]
+    }
+    foreach cell $below {
       if {[dict exists $swapped $cell]} {
         lappend back $cell
       }
@@ -171,15 +207,17 @@ foreach tier $recovery_tiers {
     if {![llength $back]} {
       break
     }
-    if {$round > $::recovery_rounds} {
+    set kind [expr {$round <= $::recovery_rounds ? "worst-path" : "cone"}]
+    if {$round > $::recovery_rounds + $::recovery_cone_rounds} {
       # Not settled: take the whole tier back
       set back [dict keys $swapped]
+      set kind "whole-tier"
     }
     foreach cell $back {
       replace_cell [lindex [dict get $recovery_candidates $cell] 0] [dict get $swapped $cell]
       dict unset swapped $cell
     }
-    puts [format "eco: recovery tier %d ps, round %d: %d swaps taken back" $tier $round [llength $back]]
+    puts [format "eco: recovery tier %d ps, round %d (%s): %d swaps taken back" $tier $round $kind [llength $back]]
     set count [dict size $swapped]
   }
   incr recovery_kept [dict size $swapped]
@@ -190,8 +228,8 @@ foreach tier $recovery_tiers {
 set recovery_clock_after [clock_fingerprint]
 foreach before $recovery_clock_before after $recovery_clock_after {
   if {abs($after - $before) > $recovery_clock_ps} {
-    error "eco: recovery moved the register clock arrivals ($recovery_clock_before ps to $recovery_clock_after ps)"
+    error "eco: recovery moved the register or SRAM clock arrivals ($recovery_clock_before ps to $recovery_clock_after ps)"
   }
 }
-puts [format "eco: recovery: %d swaps kept; leakage %.3f mW at %s, from %.3f mW; register clock arrivals %s ps" \
+puts [format "eco: recovery: %d swaps kept; leakage %.3f mW at %s, from %.3f mW; register clock arrivals, then each SRAM's, %s ps" \
   $recovery_kept [leakage_mw] [lindex $::env(CORNERS) 0] $recovery_leakage_before $recovery_clock_after]
