@@ -221,9 +221,22 @@ foreach bank $banks {
 }
 
 # Order the scan chains again by the tree's branches and leaves, if asked (flow/cts/scan_restitch.tcl)
+# The re-ordered links are new nets that placement's slew and capacitance repair never saw: on Run
+# 17 the routed links reached 515 ps of slew at scan inputs against the 320 ps limit. Repair them
+# here, with the margins of placement's own repair.
+proc slew_violator_count {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
 if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH) eq "1"} {
   source $::env(SCAN_RESTITCH_TCL)
   estimate_parasitics -placement
+  puts "repair_timing: [slew_violator_count] slew and capacitance violations after the chains were ordered again"
+  repair_design_helper
+  estimate_parasitics -placement
+  puts "repair_timing: [slew_violator_count] slew and capacitance violations after their repair"
 }
 
 # Repair setup at the slow corner and hold at the fast one. The hold-buffer cells, which the
