@@ -112,6 +112,13 @@ P2   serious   A corner run under the level's own name puts   Each extra corner 
                                                                                                            ``--release`` check on the
                                                                                                            same database passes (29
                                                                                                            checks)
+P4   serious   Release 1.0 rebuilt at a release 1.1 commit by Release 1.0 is rebuilt from its own commit,  The release notes'
+               turning flow settings back is judged against   156405d, in a clean clone beside the locked  "Rebuilding" section gives the
+               release 1.1's ``runs/signoff.csv`` and fails   files, whose ``runs/signoff.csv`` and RTL    commands, and the Makefile's
+               ``record``, and a release 1.1 RTL change could are that commit's. The release 1.1 switches  switches say that they do not
+               not be set back by a setting.                  compare trials and do not rebuild it.        rebuild release 1.0. No
+                                                                                                           rebuild of 156405d has run
+                                                                                                           since Run 14.
 P5   serious   The integration notes left the top 1.06 points The top's share of the 3% is given at each   Run 15: the integration notes
                of VDD drop, taken at TT. At SS the SRAMs'     corner. Release 1.1 keeps each corner's      give it at SS, TT and FF: VDD
                fixed power is judged against 0.63 V, so the   drop no worse than release 1.0.1's.          0.90, 1.06 and 1.05 points,

@@ -24,6 +24,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 15    ea5a559   reports of Run 14's db  +5.1      0          +5.2   n/a       n/a   20,738, 49.6%     r15_corner_power.rst,
                                                                                                       r15_worst_paths.rst
 16    64cd056   global route, trial C   +9.0      0          +10.0  0         n/a   n/a               r16_power_measure.rst
+17    838c8b9   ECO swap step           -12.1     n/a        -6.3   0         0     n/a               r17_release_candidate.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
@@ -38,4 +39,7 @@ power and drop at SS and FF, the views' worst paths and endpoints, a count of th
 ``signoff run --release``. Run 16 measured Run 14's power by class and tried clock buffers sized to
 their load and scan chains ordered again after the tree, from Run 14's placed database through
 global routing in build folders of their own; its row is trial C at global route (the flow's own
-estimate), flow of 64cd056 with both switches on.
+estimate), flow of 64cd056 with both switches on. Run 17 is a whole run with the release 1.1
+switches on (838c8b9), stopped in the ECO's repair step at the end of its machine time; its row is the
+ECO's own reading after the Vt swaps at the slow and fast corners (setup at SS -12.1 ps, hold -6.3
+ps), not sign-off's, and its overflow and DRC are global and detailed routing's.

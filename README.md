@@ -36,18 +36,27 @@ release database gave SIGNOFF PASS under the release bars (29 checks pass, nothi
 lock check's 3 of 3 and every figure equal to Run 14's (`runs/r15_corner_power.rst`, Release check). The picture is the release run's final placement, its 147,107 logic cells coloured
 by unit (the two scripts of `make image`, run by hand on its `6_final.odb`).
 
-Work towards release 1.1, the power and area recovery, has begun and changes nothing by default.
-Run 16 (`runs/r16_power_measure.rst`) measured where release 1.0's power goes (the clock network
-takes 11.96 of the logic's 31.70 mW at TT, nearly all in BUFx24 cells; 85% of the 12,436 hold buffers
-serve scan links between clock branches) and tried three changes, each behind a switch that is off:
-clock buffers sized to their load (`CLOCK_TREE_SIZING=1`) and the scan chains ordered again by the
-tree's branches (`SCAN_RESTITCH=1`), both at the clock tree stage, and a leakage recovery that moves
-cells with slack to slower Vt flavours in the ECO's swap step (`ECO_VT_RECOVERY=1`). Judged at the
-tree stage and at global routing, the first two cut the tree's estimated power by 29% and the hold
-buffers from 12,436 to 2,395; on release 1.0's routed database the third cut the logic's leakage at
-the slow corner by a quarter, or by 45% with the flip-flops included (`ECO_VT_RECOVERY_REGISTERS=1`),
-with setup at +7.4 ps or better. No layout with them has been routed in detail or signed
-off.
+Work towards release 1.1, the power and area recovery, is under way; release 1.0.1 stays the
+current release. Run 16 (`runs/r16_power_measure.rst`) measured where release 1.0's power goes (the
+clock network takes 11.96 of the logic's 31.70 mW at TT, nearly all in BUFx24 cells; 85% of the
+12,436 hold buffers serve scan links between clock branches) and tried the first changes at the
+tree stage and in the ECO. Since 838c8b9 the flow builds with them by default: clock buffers named
+by level (`CLOCK_TREE_SIZING=1`), the scan chains ordered again by the tree's branches
+(`SCAN_RESTITCH=1`), and a leakage recovery that moves cells with slack, flip-flops included, to
+slower Vt flavours in the ECO's swap step (`ECO_VT_RECOVERY=1`, `ECO_VT_RECOVERY_REGISTERS=1`);
+since 788d1ab the tree stage also sizes the buffers that the builder still left at BUFx24
+(`CLOCK_BUFFER_SIZING=1`). Each switch at 0 leaves its part out; none of them rebuilds release 1.0,
+which is rebuilt from its own commit (`doc/release.rst`).
+
+Run 17 (`runs/r17_release_candidate.rst`), the first whole run with the switches, routed with 2,395
+hold buffers in place of 12,436 and 0 routing violations, but its routed database misses two of
+release 1.0's margins before sign-off: register skew at SS came to 118.6 ps (109.3 ps after the
+ECO's skew swaps, against 100 ps), since the BUFx6f leaf drivers feel the routed leaf wires, three
+quarters of them on M2 and M3, where the BUFx24 ones did not; and setup read -24.2 ps before the
+ECO, on a path captured by an early register. The scan links ordered after the tree also reached
+515 ps of slew, which 9a07a0d repairs at the tree stage. The run was stopped in the ECO's repair
+step, at the end of its stretch of machine time and before sign-off, so none of release 1.1's
+targets is judged yet, and the register skew after routing is the open problem.
 
 ## RTL freeze
 
