@@ -40,6 +40,6 @@ power and drop at SS and FF, the views' worst paths and endpoints, a count of th
 their load and scan chains ordered again after the tree, from Run 14's placed database through
 global routing in build folders of their own; its row is trial C at global route (the flow's own
 estimate), flow of 64cd056 with both switches on. Run 17 is a whole run with the release 1.1
-switches on (838c8b9), stopped in the ECO's repair step at the end of its machine time; its row is the
+switches on (838c8b9), stopped in the ECO's repair step to free the machine; its row is the
 ECO's own reading after the Vt swaps at the slow and fast corners (setup at SS -12.1 ps, hold -6.3
 ps), not sign-off's, and its overflow and DRC are global and detailed routing's.

@@ -65,8 +65,8 @@ ECO repair step               stopped          started 00:26
 The run did not reach sign-off: the ECO's repair step, which Run 14 never needed
 (it found nothing to repair), inserted 18 hold buffers and resized 4 cells, and its detailed route
 then ran whole passes over the design (30% of the first pass in 13 minutes). The run was stopped
-there, at the end of its stretch of machine time; its build folder is kept, so that the run can go
-on from the repair step at the same commit.
+there (below); its build folder is kept, so that the run can go on from the repair step at the
+same commit.
 
 Detailed routing took 2 h 21 min 26 s and its peak memory was 47,923,168 KB by the time command
 (the router's own figure: 46,799.97 MB), against Run 14's 47,766,592 KB and 46,647.06 MB: the
@@ -125,11 +125,59 @@ did not settle in 12 rounds and went back whole. After the Vt swaps setup read -
 endpoints under 5 ps), hold -6.3 ps (18) and 26 pins over their slew limit, and the repair step
 began on those.
 
-Nothing of release 1.1's targets is judged by this run yet: sign-off's power, the corner runs and
-the own checks had not run when the run was stopped. As it stands, the routed database misses the
-register skew (109.3 ps against 100 ps) and setup, so the candidate cannot become release 1.1
-without a change at the tree stage; its sign-off power is still wanted as the measure of trial C's
-tree.
+Power of the swapped database
+-----------------------------
+
+The run was stopped in the ECO's repair step at 00:59, by the ids of its processes, to free the
+machine: its detailed route ran whole passes at 43 GB with 5 GB of the swap file in use. The repair
+step had inserted 18 hold buffers and resized 4 cells, so the database after the Vt swaps
+(``5_4_eco_swap.odb``, routed, with all of the recovery's swaps) differs from a finished one by
+those 22 cells. Sign-off's own power check ran on it from the clone beside the locked files, at TT
+with the main configuration and at SS with ``signoff/jungfrau_ce_SS.toml`` (``signoff run ...
+--only power -D stage=5_4_eco_swap``, each into a folder of its own; both PASS, SIGNOFF PARTIAL as
+``--only`` gives). The workload is the locked bench's ``+test=workload``, ``workload_ns`` 53,875.6
+as in release 1.0. ``scripts/power_classes.tcl`` and ``.py`` split it by class on the same
+database. These are measurements of a database that misses setup and skew, not of a release.
+
+============================== ================ ================= ==========================
+figure                         Run 14 (1.0)     Run 17, swapped   target of release 1.1
+============================== ================ ================= ==========================
+power at TT, all               86.4 mW          81.07 mW
+SRAMs' part (estimate)         54.7 mW          54.75 mW
+logic at TT                    31.7 mW          26.32 mW (-17%)   at most 26.9 mW
+clock network at TT            11.96 mW         8.01 mW
+  leaf drivers                 6.873 mW         4.148 mW
+  trunk and delay buffers      4.143 mW         3.055 mW
+  branch balancing             0.647 mW         0.508 mW
+registers at TT                6.699 mW         6.389 mW
+data buffers and inverters     4.391 mW         4.241 mW
+other logic                    8.410 mW         7.587 mW
+hold buffers at TT             0.237 mW         0.090 mW
+power at SS, all               82.9 mW          76.73 mW
+logic leakage at SS            2.20 mW          0.91 mW (-59%)    at most 1.32 mW (-40%)
+  LVT                          1,792.8 uW       591.3 uW, 40,672
+                                                cells
+  SLVT                         404.8 uW         262.2 uW, 3,620
+                                                cells
+  RVT                          below 0.1 uW     32.6 uW, 23,281
+                                                cells
+  SRAM Vt                      below 0.1 uW     26.0 uW, 69,953
+                                                cells
+logic leakage at TT            0.25 mW          0.11 mW
+hold buffers                   12,436           2,395 (+18 in     at most 6,230
+                                                the repair step)
+logic cells                    147,107          137,526
+============================== ================ ================= ==========================
+
+Release 1.0's figures are Runs 14, 15 and 16's. The power, leakage and hold-cell targets would be
+met by this database; its margins are not, so it is no release. The leaf drivers' power fell by
+40% and the trunk's by 26%; the registers' own power changed little, as the clock reaches every
+one of them as before. The angle unit's 793 plain registers still take 0.91 mW at TT, 0.73 mW at
+SS.
+
+As it stands, the routed database misses the register skew (109.3 ps against 100 ps after the
+ECO's skew swaps) and setup, so the candidate cannot become release 1.1 without a change at the
+tree stage. Nothing of the run's sign-off, corner drop or own checks ran.
 
 Changes after the run
 ---------------------

@@ -55,8 +55,11 @@ ECO's skew swaps, against 100 ps), since the BUFx6f leaf drivers feel the routed
 quarters of them on M2 and M3, where the BUFx24 ones did not; and setup read -24.2 ps before the
 ECO, on a path captured by an early register. The scan links ordered after the tree also reached
 515 ps of slew, which 9a07a0d repairs at the tree stage. The run was stopped in the ECO's repair
-step, at the end of its stretch of machine time and before sign-off, so none of release 1.1's
-targets is judged yet, and the register skew after routing is the open problem.
+step, before sign-off. Sign-off's power check on its routed database after the ECO's Vt swaps
+gave the logic 26.32 mW at TT on the locked workload (release 1.0: 31.7 mW; the clock network 8.01
+mW against 11.96), the logic's leakage at SS 0.91 mW (2.20 mW), and the database holds 2,395 hold
+buffers: the power, leakage and hold-cell targets of release 1.1 would be met, but the margins are
+not, so that database is no release. The register skew after routing is the open problem.
 
 ## RTL freeze
 
