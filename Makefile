@@ -228,7 +228,7 @@ ir-map:
 		--sources $(IR_SOURCES) --limits signoff/jungfrau_ce.limits.toml --supply $(IR_SUPPLY_V) \
 		--out $(IR_MAP_OUT)
 
-.PHONY: congestion-map ir-map power-classes corner-power
+.PHONY: congestion-map ir-map power-classes corner-power release-compare
 
 # Power and static IR of the final database at the slow and fast corners, beside the main run's
 # typical one: sign-off's own power and ir checks, through a configuration for each corner that
@@ -263,6 +263,19 @@ power-classes:
 	@$(foreach corner,TT $(POWER_CORNERS),python3 scripts/power_classes.py $(VIEWS)/reports/power_classes.tsv \
 		$(POWER_DIR_$(corner))/power/instances.tsv > $(VIEWS)/reports/power_classes_$(corner).rpt || exit 1;)
 	@echo "power-classes: $(foreach corner,TT $(POWER_CORNERS),$(VIEWS)/reports/power_classes_$(corner).rpt)"
+
+# Compare this build's final database with an earlier release's, by corner: power by class and
+# unit, leakage by flavour, hold buffers, slack, slew, clock skew and IR (scripts/release_compare.py).
+# RELEASE_BEFORE is that release's build folder, after its own whole make signoff.
+RELEASE_BEFORE ?=
+RELEASE_BEFORE_NAME ?= before
+RELEASE_AFTER_NAME ?= after
+release-compare:
+	@test -n "$(RELEASE_BEFORE)" || { echo "release-compare: set RELEASE_BEFORE to the earlier build folder"; exit 1; }
+	@mkdir -p $(VIEWS)/reports
+	python3 scripts/release_compare.py --before $(RELEASE_BEFORE) --after $(BUILD_DIR)/.. \
+		--before-name '$(RELEASE_BEFORE_NAME)' --after-name '$(RELEASE_AFTER_NAME)' > $(VIEWS)/reports/release_compare.rst
+	cat $(VIEWS)/reports/release_compare.rst
 
 # The supply that sign-off's ir check reads at each corner (the platform's Liberty conditions)
 POWER_SUPPLY_V_SS = 0.63
