@@ -276,9 +276,21 @@ power        PASS   80.22 mW at TT, as on the swapped database
 ir           PASS   2 of 2 at TT: VDD 1.54%, VSS 1.19% of the supply
 ============ ====== ===========================================================================
 
-The ECO read that scan input at 603.1 ps before its data-slew swaps, with both corners loaded and
-its own extraction; sign-off reads 361.9 ps after them. The two extractions and the swaps differ,
-and the gap between the ECO's figure and sign-off's was not traced further.
+The ECO's log gives that scan input at 603.1 ps, and sign-off reads 361.9 ps. The two figures are
+of different drivers. The leakage recovery had taken bank 4's ``request_addr[1]`` flip-flop to SRAM
+Vt, and the data-slew step read the pin once, with that driver, before its loop; its three swaps
+(SRAM Vt to RVT, LVT and SLVT, ``5_4_eco_swap.log`` lines 946 to 948) each print the figure read
+before the loop, not the slew after the swap. Sign-off reads the link with the SLVT driver. The
+step's log line, not the slew, is what differed; the line stays as it is in the ECO's script for
+now, since a change there reruns the ECO stage of a run under way.
+
+The rest of sign-off's checks ran afterwards on the same final database in a scratch run from the
+clone (``signoff run signoff/jungfrau_ce.toml --only
+drc,routing,antenna,rtl,clocks,sdc,exceptions,constrained,goals -j 4``, in a folder of its own,
+started at 08:39 on 2026-12-27): routing 6 of 6, clocks 16 of 16, sdc 21 of 21, constrained 19 of
+19 and exceptions 3 of 3 pass, and antenna is not applicable (the kit has no antenna rules). It was
+stopped at 09:47, after 68 minutes, so that the release run's detailed routing had the machine's
+memory to itself: drc, rtl and goals had not ended, and are not known for this database.
 
 ``r18_excerpts.txt`` holds the lines of the logs and reports that these figures come from.
 
@@ -295,8 +307,8 @@ the tree's repair stayed at +20.0 ps and its hold buffers at 1,230.
 What is open
 ------------
 
-- Sign-off of this database: the stream-out, ``signoff run --record`` and the project's own checks
-  had not finished when the session ended; they go on from the stream-out at the same commit.
+- Sign-off of this database: drc, rtl and goals and the project's own checks were not run to the
+  end (above); the release run (Run 19) takes their place.
 - One scan link over its slew limit (three pins, above): sign-off's electrical check fails on it.
   f40c6f5 buffers it at the tree stage; a run with that commit has not been routed.
 - Release 1.1 itself: the release run, ``signoff run --release``, the hand-off views, the integration
