@@ -26,6 +26,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 16    64cd056   global route, trial C   +9.0      0          +10.0  0         n/a   n/a               r16_power_measure.rst
 17    838c8b9   ECO swap step           -12.1     n/a        -6.3   0         0     n/a               r17_release_candidate.rst
 18    64d24e2   ECO repair step         +5.0      n/a        +5.2   0         0     n/a               r18_release_candidate.rst
+19    11c9957   release run, sign-off   +5.7      n/a        +5.1   0         0     n/a               r19_release.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
@@ -47,4 +48,6 @@ ps), not sign-off's, and its overflow and DRC are global and detailed routing's.
 run from an empty build folder at 61aab9a, brought forward to 64d24e2 (ECO files only) during
 detailed routing; its row is the ECO's own reading after the Vt swaps (setup at SS +5.0 ps, hold
 +5.2 ps, none under the 5 ps margins), not sign-off's, which had not finished when the session
-ended.
+ended. Run 19 is release 1.1's release run, a whole run from an empty build folder at
+dbceb2e, which went on from the ECO stage at 11c9957 after that stage's clock check was corrected;
+its row is the ECO's own reading after the Vt swaps, until its sign-off has ended.

@@ -9,6 +9,12 @@ From dbceb2e on, only records, documents and report scripts have changed.
 
 This record is written while the run goes on, and says at each section how far it had got.
 
+The run stopped once, at the ECO stage, on the project's own guard (ECO stage, below). The guard was
+corrected in 11c9957, which changes only ``flow/eco/vt_recovery.tcl``, the clone was brought forward
+to that commit, and the same ``make signoff`` went on from 13:19 in the same build folder: the
+stamps of every earlier stage, extraction included, were unchanged, so only the ECO stage ran
+again, and the stages from it on run at 11c9957.
+
 Stages
 ------
 
@@ -97,3 +103,90 @@ end in place of 147,107 (Run 18: 136,459). Fewer cells did not lower the peak: b
 wire, which these runs share, more than the cell count. The logger read the machine's available
 memory at 0.95 GB at the lowest (11:26, in iteration 1). A 16 GB swap file was on as a guard from
 the start of the run; 112 kB of it were in use from iteration 0 on.
+
+Routed database
+~~~~~~~~~~~~~~~
+
+``r19_layout_units.png`` is the routed and filled database (``5_3_fillcell.odb``, copied out of the
+build folder), its cells coloured by unit, drawn by the two scripts of ``make image`` from the
+working checkout into a folder of its own.
+
+ECO stage
+---------
+
+The extraction ended at 12:49 (``objects/5_4_eco_routed.spef``). The swap step read the filled
+database at both corners with it:
+
+.. code-block:: text
+
+   eco: read, 5_3_fillcell.odb, setup: worst slack -1.7 ps, 4 endpoints below 5 ps
+   eco: read, 5_3_fillcell.odb, hold: worst slack -2.0 ps, 54 endpoints below 5 ps
+   eco: recovery: 132779 candidate cells, 8 endpoints below 10 ps, 34 slew pins, leakage 2.800 mW at slow
+
+Run 18 read setup -6.6 ps (4 endpoints under 5 ps), hold -1.4 ps (53) and 22 slew pins at the same
+point. The leakage recovery then ran its five tiers (300 to 40 ps; 51,396, 61,637, 25,566, 21,394
+and 3,711 cells one flavour slower, worst setup +3.2 ps after the last) and stopped on its own check
+of the clock arrivals at 13:17:
+
+.. code-block:: text
+
+   Error: repair_routed.tcl, 98 eco: recovery moved the register or SRAM clock arrivals (263.574 510.622 173.457 167.097 157.675 170.447 170.372 158.725 161.585 171.460 ps to 263.574 510.089 173.457 167.097 157.675 170.447 170.372 158.725 161.585 171.460 ps)
+
+The figures are the earliest and latest register clock arrivals at the slow corner, then each SRAM's
+clock. The latest register came 0.533 ps earlier, against the check's bound of 0.5 ps on every
+figure's move; the earliest register and every SRAM's clock did not move. A flip-flop swapped to a
+slower flavour changes its clock pin's capacitance a little, which moves its leaf's arrival. That
+move narrowed the spread, so the register skew and the SRAMs' lead, which the check is there to
+hold (design review P3), lost nothing. 11c9957 bounds what costs margin instead: the spread may not
+grow, the earliest register may not come earlier, and no SRAM's clock may move, each by more than
+0.5 ps. The new check gives no finding on this run's figures, and one on each of a wider spread
+(0.578 ps), an earlier first register (0.674 ps), an SRAM clock moved by 0.643 ps and a short
+fingerprint, tried in ``tclsh`` on the procedure alone. The stopped step's lines quoted here are also in
+``r19_excerpts.txt``.
+
+The step ran again from 13:19 with 11c9957 and ended at 13:36: the same reading, the same five
+tiers, and the same clock arrivals after the recovery, which the new check passed:
+
+.. code-block:: text
+
+   eco: recovery: 163704 swaps kept; leakage 1.830 mW at slow, from 2.800 mW; register clock arrivals, then each SRAM's, 263.574 510.089 173.457 167.097 157.675 170.447 170.372 158.725 161.585 171.460 ps
+   eco: register skew 98.8 ps on late arrivals (g_lane[0].u_lane/third_b[0][12]$_DFF_P_/CLK to g_bank[5].u_bank_port/read_data[79]$_DFF_P_/CLK); SRAM leads at the fast corner 52.0 66.9 63.4 56.5 65.1 77.8 61.2 55.5 ps
+   eco: register skew on late arrivals at the slow corner 93.7 ps, from 98.8 ps, with 1 clock cells swapped in 1 trials (aim 96 ps); SRAM leads 52.0 66.9 63.4 54.6 65.1 77.8 60.2 53.1 ps
+   eco: setup: 1 clock cells swapped in 5 trials, 0 data cells in 0 trials; register skew 93.7 ps; 0 endpoints below the setup margin
+   eco: after the Vt swaps, setup: worst slack 5.7 ps, 0 endpoints below 5 ps
+   eco: after the Vt swaps, hold: worst slack 5.1 ps, 0 endpoints below 5 ps
+   eco: after the Vt swaps, slew: 8 pins over their limit
+
+=============================== ===================== ===================== =====================
+ECO figure (its own estimates)  Run 14 (release 1.0)  Run 18 (64d24e2)      Run 19 (11c9957)
+=============================== ===================== ===================== =====================
+setup as read, SS               +5.1 ps, 0 under 5 ps -6.6 ps, 4 under      -1.7 ps, 4 under
+hold as read, FF                -5.8 ps, 52 under     -1.4 ps, 53 under     -2.0 ps, 54 under
+slew pins over their limit      not recorded          22                    34
+leakage at SS (SRAMs' 1.03 mW   no recovery           2.800 to 1.830 mW     2.800 to 1.830 mW
+included), before and after
+recovery swaps kept             none                  164,165               163,704
+register skew, late arrivals    107.3 to 94.5 ps      97.2 to 95.1 ps       98.8 to 93.7 ps
+SS, before and after its step   (4 leaf drivers)      (2 clock cells)       (1 clock cell)
+setup by clock cells            no such step          1 cell in 11 trials   1 cell in 5 trials
+setup after the swaps           +5.1 ps, 0 under      +5.0 ps, 0 under      +5.7 ps, 0 under
+hold after the swaps            +5.0 ps, 0 under      +5.2 ps, 0 under      +5.1 ps, 0 under
+slew pins after the swaps       0                     3                     8
+=============================== ===================== ===================== =====================
+
+One clock cell high in lane 0's tree (``clkbuf_1_1_0_clk``, BUFx12f to RVT) took the register
+skew from 98.8 to 93.7 ps on the step's measure, and a leaf driver in lane 0 (``clkbuf_leaf_7_clk``,
+to RVT) the last setup endpoint to +5.7 ps. The leakage recovery left no hold endpoint under the
+margin, so the hold step had nothing to do.
+
+Eight pins stay over their slew limit on the step's reading, all loads of one net in the lane
+scheduler: ``net28544``, which a BUFx10 of placement's repair (``place28564``) drives to about 70
+gate inputs. The step took the buffer to SLVT, its fastest flavour, at 323.8 ps against 320 ps at
+``_2725_/B``. The step reads the slow and fast corners in one session. The same database with the
+same extraction, read at the slow corner alone (a scratch session in a folder of its own), puts
+every pin of that net under its limit, the worst ``_2725_/B`` at 300.8 ps, and reports no slew
+violation anywhere. Sign-off times one corner in a session, so its electrical check is the reading
+that counts. The gap of about 23 ps between the two sessions was not traced further; sign-off's
+notes on closing describe such gaps for clock latency with several corners loaded, and here it is
+seen on a data slew. It also made the step swap that buffer to SLVT on a reading that the slow
+corner alone does not give.

@@ -83,8 +83,23 @@ mW (release 1.0.1: 2.20 mW), with 1,446 hold buffers in the netlist. Run 18's si
 it had gone when this was written, fails electrical on that link's three pins (361.9 ps at SS
 against 320 ps) and passes slack in both modes at every corner (setup +5.0 ps at SS, hold +10.8 ps
 at FF), power and IR at TT among the rest. f40c6f5 buffers that link at the tree stage, with a 20%
-slew margin on the repair of the links ordered again; no run with it has been routed. Release 1.1
-is not cut, and release 1.0.1 stays the current release.
+slew margin on the repair of the links ordered again.
+
+Run 19 (`runs/r19_release.rst`) is release 1.1's release run: a whole `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from an empty build folder on a clean clone beside the locked files, started
+at 08:37 on 2026-12-27 at dbceb2e (f40c6f5's tree stage). Its tree stage buffered the links ordered
+again with 133 buffers on 55 nets, and it routed with 1,454 hold buffers and 0 violations in 3 h
+3 min, at a peak of 48,049,964 kB (release 1.0: 47,766,592 kB): fewer cells did not lower the
+router's memory. The ECO stage stopped once on its own check of the clock arrivals, which bounded
+every move of the latest register's arrival (0.533 ps earlier, against 0.5 ps); 11c9957 bounds
+only the moves that cost register skew or SRAM lead (design review P3), and the run went on from the
+ECO stage at that commit. Its swap step kept 163,704 recovery swaps (the slow corner's leakage 2.800
+to 1.830 mW by its own estimate, the SRAMs' 1.03 mW included), brought the register skew from 98.8
+to 93.7 ps with one clock cell and left setup at +5.7 ps and hold at +5.1 ps with no endpoint under
+its margins. Its two-corner session reads eight loads of one lane-scheduler net at up to 323.8 ps
+against 320 ps; the slow corner alone reads them at 300.8 ps at worst, with no slew violation
+anywhere. The run's sign-off and own checks were still running when this was written; release 1.1
+is not cut until they pass, and release 1.0.1 stays the current release.
 
 ## RTL freeze
 
