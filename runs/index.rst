@@ -50,4 +50,5 @@ detailed routing; its row is the ECO's own reading after the Vt swaps (setup at 
 +5.2 ps, none under the 5 ps margins), not sign-off's, which had not finished when the session
 ended. Run 19 is release 1.1's release run, a whole run from an empty build folder at
 dbceb2e, which went on from the ECO stage at 11c9957 after that stage's clock check was corrected;
-its row is the ECO's own reading after the Vt swaps, until its sign-off has ended.
+its row is the ECO's own reading after the Vt swaps; sign-off, as far as it had run, passed slack
+and failed electrical on eight slew pins at FF.

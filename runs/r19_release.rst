@@ -32,9 +32,15 @@ clock tree                    09:18:20         17 min 49 s   20 min 31 s
 global routing                09:43:16         24 min 56 s   26 min 44 s
 detailed routing              12:46:52         3 h 3 min     3 h 9 min
 fill                          12:47:20         28 s          27 s
+extraction for the ECO        12:49:15         1 min 55 s    2 min 10 s
+ECO swap step, first attempt  13:17:49         28 min        stopped on its clock check (below)
+ECO swap step, at 11c9957     13:36:19         17 min 32 s   24 min 22 s
+ECO repair step               13:41:46         5 min 27 s    nothing to repair in either
+finish, stream-out            13:55:01         13 min 15 s
 ============================= ================ ============= ===================================
 
-Until 09:47 a scratch sign-off run of Run 18's database (four jobs; Run 18's record) ran beside the
+The CI rehearsal of 4844695 (``.ci/run`` on a clean clone with an empty ``HOME``) ran beside the
+ECO's first attempt, from 12:53 to 13:11, and passed in 18 min 2 s. Until 09:47 a scratch sign-off run of Run 18's database (four jobs; Run 18's record) ran beside the
 first stages. It was stopped when detailed routing began, and nothing else ran beside detailed
 routing but a logger of the machine's memory (every 30 s) and the editing of this record.
 
@@ -182,11 +188,44 @@ margin, so the hold step had nothing to do.
 Eight pins stay over their slew limit on the step's reading, all loads of one net in the lane
 scheduler: ``net28544``, which a BUFx10 of placement's repair (``place28564``) drives to about 70
 gate inputs. The step took the buffer to SLVT, its fastest flavour, at 323.8 ps against 320 ps at
-``_2725_/B``. The step reads the slow and fast corners in one session. The same database with the
-same extraction, read at the slow corner alone (a scratch session in a folder of its own), puts
-every pin of that net under its limit, the worst ``_2725_/B`` at 300.8 ps, and reports no slew
-violation anywhere. Sign-off times one corner in a session, so its electrical check is the reading
-that counts. The gap of about 23 ps between the two sessions was not traced further; sign-off's
-notes on closing describe such gaps for clock latency with several corners loaded, and here it is
-seen on a data slew. It also made the step swap that buffer to SLVT on a reading that the slow
-corner alone does not give.
+``_2725_/B``, and has no further lever. The net is wire-dominated: at the slow corner alone, in a
+scratch session on the same database and extraction, the buffer's output is at 58 ps and the far
+loads at 300.8 ps at worst, under the limit; the miss is at the fast corner, whose Liberty gives the
+loads more input capacitance (NOR2x1's ``B`` pin in RVT: 0.96 fF at SS, 1.10 fF at FF). Sign-off
+confirms it at FF (below).
+
+Sign-off, so far
+----------------
+
+Sign-off's own run (``signoff run --record``, eight jobs) began at 13:55. As far as it had gone at
+14:20:
+
+============ ====== ===========================================================================
+check        result figures
+============ ====== ===========================================================================
+lock, size,  PASS   lock 3 of 3; size 2 of 2; placement 4 of 4; design 14 of 14; structure 7 of 7;
+placement,          bench 15 of 15; coverage 3 of 3; grid 7 of 7; equiv 6 of 6; mutants 2 of 2
+design, ...         (the two survivors listed in Run 12's record); crossings 9 of 9; lvs 7 of 7;
+                    power 4 of 4; macros 7 of 7; parasitics 3 of 3; corners 11 of 11; gatesim 22
+                    of 22
+electrical   FAIL   11 of 13: slew at FF in both modes, 8 pins over, worst ``_2725_/B`` and
+                    ``_2726_/A2`` of the lane scheduler at 321.8 ps against 320 ps (the net above)
+slack        PASS   36 of 36, both modes at every corner
+============ ====== ===========================================================================
+
+drc, routing, ir, rtl, clocks, sdc, constrained, exceptions, goals and record, then the corner runs
+and the project's own checks, had not ended when the working session had to land. The session's
+end stops them; the build folder keeps every stage's database.
+
+What is open
+------------
+
+- The eight slew pins at FF. The ECO's data-slew step swaps only the driver of a pin over its limit,
+  and this driver is at its fastest flavour. The loads' own flavours are the lever that keeps the
+  routing: a slower flavour has less input capacitance (NOR2x1's ``B`` pin at FF: SLVT 1.20, LVT
+  1.15, RVT 1.10, SRAM Vt 1.05 fF), and the net's 70 loads carry most of its capacitance. Buffering
+  the far loads, by the ECO's repair step with incremental routing, is the other. Either reruns the
+  run from the ECO stage; the release run's sign-off and own checks follow.
+- Release 1.1 itself: ``signoff run --release``, the before-and-after table against release 1.0
+  (``make release-compare``), the views, the integration notes, the release notes and the design
+  review's rows P1, P3 and P5 come with a database that signs off.

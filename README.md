@@ -96,10 +96,12 @@ only the moves that cost register skew or SRAM lead (design review P3), and the 
 ECO stage at that commit. Its swap step kept 163,704 recovery swaps (the slow corner's leakage 2.800
 to 1.830 mW by its own estimate, the SRAMs' 1.03 mW included), brought the register skew from 98.8
 to 93.7 ps with one clock cell and left setup at +5.7 ps and hold at +5.1 ps with no endpoint under
-its margins. Its two-corner session reads eight loads of one lane-scheduler net at up to 323.8 ps
-against 320 ps; the slow corner alone reads them at 300.8 ps at worst, with no slew violation
-anywhere. The run's sign-off and own checks were still running when this was written; release 1.1
-is not cut until they pass, and release 1.0.1 stays the current release.
+its margins, but eight loads of one lane-scheduler net stay over the 320 ps slew limit at FF, whose
+Liberty gives the loads more input capacitance than SS, and their driver is already SLVT. Sign-off,
+as far as it had gone when this was written, passes slack in both modes at every corner (36 of 36),
+power, lvs, gatesim and 14 more checks, and fails electrical on those eight pins (321.8 ps at FF).
+The loads' slower flavours, which have less input capacitance, or a buffer on the far loads are the
+fix, from the ECO stage. Release 1.1 is not cut, and release 1.0.1 stays the current release.
 
 ## RTL freeze
 
