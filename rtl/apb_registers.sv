@@ -68,12 +68,12 @@ module apb_registers #(
 
   // Check a POOL value
   always_comb begin
-    logic [2:0] symbols;
+    logic [3:0] symbols;
     symbols = '0;
     for (int l = 0; l < 14; l++) begin
-      symbols = symbols + 3'(pool_merged[l]);
+      symbols = symbols + 4'(pool_merged[l]);
     end
-    pool_legal = (symbols >= 3'd2) & (symbols <= 3'd4) & !pool_merged[0] & !pool_merged[13] & pool_merged[17] & (pool_merged[15:14] == 2'b00) & (pool_merged[31:18] == '0);
+    pool_legal = (symbols >= 4'd2) & (symbols <= 4'd4) & !pool_merged[0] & !pool_merged[13] & pool_merged[17] & (pool_merged[15:14] == 2'b00) & (pool_merged[31:18] == '0);
   end
 
   // Refuse unmapped, read-only and illegal accesses

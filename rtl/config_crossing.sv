@@ -67,7 +67,8 @@ module config_crossing (
     end
   end
 
-  assign config_pending = config_dirty | config_request;
+  // Count the write's own cycle, before config_dirty shows it
+  assign config_pending = pool_written | config_dirty | config_request;
 
   sync_2ff u_config_request_sync (
     .clk      (clk),
