@@ -320,15 +320,16 @@ Resets
 asynchronous at the pins; each is synchronized in its own domain and then acts synchronously, so
 its clock must run while it is held.
 
-1. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``apb_rst_n`` low for at least 4 ``apb_clk``
-   cycles, with both clocks running. Either may be asserted and released alone and at any time.
+1. Hold ``rst_n`` low for at least 6 ``apb_clk`` cycles (60 ``clk`` cycles) and ``apb_rst_n`` low for
+   at least 4 ``apb_clk`` cycles, with both clocks running. Either may be asserted and released alone and at any time.
 2. One cycle before its logic enters reset, each ready output falls (``fft_tready``, ``desc_ready``,
    ``apb_pready``), so that no port takes a transfer on the edge where its logic is reset.
 3. After ``apb_rst_n`` is released, ``apb_pready`` rises again, the registers hold their reset values
    and the APB side sends the configuration to the core by itself. An access begun during the reset
    waits (Jungfrau-CE interface, Where requests meet).
 4. After ``rst_n`` is released, ``fft_tready`` and ``desc_ready`` stay low until the core holds a
-   configuration, which ``CFG_STATE[1]`` shows. FFT beats before the first slot mark are accepted and
+   configuration, which ``CFG_STATE[1]`` shows. They rise within 16 ``apb_clk`` cycles after the later
+   of the two resets ends. FFT beats before the first slot mark are accepted and
    discarded.
 
 A reset of the core alone keeps the APB registers, and the APB side sends their configuration again.

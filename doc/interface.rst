@@ -87,14 +87,19 @@ offset  name           access reset       fields
 0x010   ``CFG_STATE``  RO     0           [0] update pending, [1] core configured
 ======= ============== ====== =========== ==============================================================
 
-``POOL`` accepts a value whose mask has two to four bits set, none of them bit 0 or bit 13, and whose
-``L`` is 2 or 3, with the other bits 0. Any other value is refused with ``apb_pslverr`` and the register
-keeps its value. The reset value stores symbols 1, 4, 7 and 10 with ``L`` = 3. A written value is sent to
-the core at once and takes effect at the next slot mark. ``CFG_STATE[0]`` is set from the write until the
-core has taken the value, and ``CFG_STATE[1]`` is set while the core holds a valid configuration.
+``POOL`` accepts a write whose result, after the byte strobes, has a mask of two to four bits set, none of
+them bit 0 or bit 13, and an ``L`` of 2 or 3, with the other bits 0. Any other write is refused with
+``apb_pslverr`` and the register keeps its value. The reset value stores symbols 1, 4, 7 and 10 with
+``L`` = 3. A written value is sent to the core at once and takes effect at the next slot mark.
+``CFG_STATE[0]`` is set from the write until the core has taken the value, and ``CFG_STATE[1]`` is set
+while the core holds a valid configuration. Outside a core reset, the core holds a written value, and
+``CFG_STATE[0]`` clears, within 16 ``apb_clk`` cycles of the last write.
 
 ``STATUS`` bits are set by events in the core and cleared by writing 1. An event that arrives in the cycle
-of its clearing write leaves the bit set. An event reaches ``STATUS`` within 16 ``apb_clk`` cycles.
+of its clearing write leaves the bit set. Bits of ``STATUS`` and ``IRQ_ENABLE`` above bit 3 read 0 and
+ignore writes. An event reaches ``STATUS`` within 16 ``apb_clk`` cycles of its cause: a descriptor's
+transfer, or its reaching the head of the queue where others wait before it, and for ``SLOT_DONE`` the
+later of the slot's closing descriptor and its last unit leaving the lanes.
 ``apb_irq`` is registered and follows ``STATUS`` and ``IRQ_ENABLE`` one cycle later.
 
 Where requests meet
@@ -115,15 +120,22 @@ APB access while the core is in reset               completes at once. A ``POOL`
 APB access begun while the APB reset acts           waits with ``apb_pready`` low, which stays low in the
                                                     first cycle after the reset, and then completes like
                                                     any other access. A refused write changes nothing.
-configuration written in mid-slot                   takes effect at the next slot mark. Each half keeps
-                                                    the configuration that it was written under.
+configuration written in mid-slot                   takes effect at the next slot mark. Each slot keeps
+                                                    the configuration in force at its mark, also while
+                                                    the mark waits for a half.
 slot mark while both halves are in use              the first beat of the slot and at most one more are
-                                                    taken and held, ``fft_tready`` falls, ``SLOT_WAIT`` is
-                                                    set, and the held beats are stored when a half is
-                                                    returned. No beat is lost.
-descriptor for a slot not held or already closed    dropped, ``DESC_LATE`` set, flags ignored
-descriptor for the slot being written               waits at the head of the queue until the half is
-                                                    handed to estimation
+                                                    taken and held, and ``SLOT_WAIT`` is set.
+                                                    ``fft_tready`` can rise again until the second beat
+                                                    is taken, and then stays low until a half is
+                                                    returned. The held beats are stored in that half.
+                                                    No beat is lost.
+descriptor for a slot neither handed to estimation, dropped, ``DESC_LATE`` set, flags ignored
+being written nor waiting for a half, or for a
+closed slot
+descriptor for the slot being written, or for a     waits at the head of the queue until the half is
+slot whose mark waits for a half                    handed to estimation. Descriptors behind it wait
+                                                    too, so a slot's descriptors, its closing one
+                                                    included, must come before any of a later slot.
 pattern outside the stored symbols, or uneven,      rejected, ``DESC_REJECT`` set, no estimates. Its
 under two symbols, under two above ``L``, or        last-of-slot flag closes the slot.
 ``f + n > 8``

@@ -67,21 +67,25 @@ Slot timeline
 beats from the first beat after ``fft_tlast`` or the slot mark, and ignores beats past the 288th of a
 symbol.
 
-1. At the slot mark, the extractor takes a free half for the slot and copies the core configuration into the
-   half's own configuration, which the lanes use for that slot. A slot that finds no free half holds
-   its first beat, and at most one more that the registered ready let in, drops ``fft_tready`` until a
-   half is returned, and sets ``SLOT_WAIT`` in ``STATUS``.
+1. At the slot mark, the extractor copies the core configuration into the slot's own configuration,
+   which the lanes use for that slot, and takes a free half for the slot. A slot that finds no free half
+   keeps the configuration of its mark, holds its first beat and at most one more, and sets
+   ``SLOT_WAIT`` in ``STATUS``. ``fft_tready`` can rise again until the second beat is taken, and then
+   stays low until a half is returned.
 2. The extractor writes each stored symbol of each subchannel into its bank as the beats arrive. Other
    symbols are accepted and discarded.
 3. After the last beat of the last DMRS symbol, or at the next slot mark if that comes first, the half is
    handed to estimation. Its slot is then open for descriptors.
 4. A slot is closed by the first of its descriptors with the last-of-slot flag, whether that descriptor is
    accepted or rejected. An empty slot is closed by an end-of-slot descriptor with the empty flag.
-5. When its slot is closed and every work unit of its transmitters has left on ``est_``, the half is
-   returned. ``SLOT_DONE`` is set in ``STATUS``.
+5. When its slot is closed and every work unit of its transmitters has been handed to the output, the
+   half is returned and ``SLOT_DONE`` is set in ``STATUS``. Up to three beats of the slot can still wait
+   on ``est_`` while ``est_tready`` is low.
 
-Descriptors for slot ``N`` can arrive before its half is handed to estimation. They wait at the head of the
-descriptor queue, in arrival order. The queue holds 16 of them and the scheduler holds the head while it
+Descriptors for slot ``N`` can arrive before its half is handed to estimation, also while its mark waits
+for a half. They wait at the head of the descriptor queue, in arrival order. A slot's descriptors, its
+closing one included, must come before any descriptor of a later slot, because a descriptor that waits
+at the head holds up those behind it. The queue holds 16 of them and the scheduler holds the head while it
 waits, so 17 descriptors can wait before ``desc_ready`` falls.
 
 Descriptors
@@ -106,17 +110,19 @@ bits      field
 
 The head of the queue is taken as follows, in this order.
 
-1. It is late if its slot number is neither that of a half handed to estimation nor that of the half being
-   written, or if its slot is already closed. It is dropped, ``DESC_LATE`` is set, and its flags are
-   ignored.
-2. If its slot is the one being written, it waits.
+1. It is late if its slot number is neither that of a half handed to estimation, nor that of the half
+   being written, nor that of a slot mark that waits for a half, or if its slot is already closed. It is
+   dropped, ``DESC_LATE`` is set, and its flags are ignored.
+2. If its slot is the one being written, or its mark waits for a half, it waits.
 3. An empty marker closes its slot.
 4. It is rejected if ``f + n > 8``, or its pattern is not a subset of the half's stored DMRS symbols, or
    has fewer than two symbols, or is not evenly spaced, or has fewer than two symbols above ``L``.
    ``DESC_REJECT`` is set and no estimate is made. Its last-of-slot flag still closes the slot.
 5. Otherwise it is accepted. Its last-of-slot flag closes the slot.
 
-Duplicate descriptors are not detected: each accepted descriptor is estimated on its own.
+A descriptor taken in or after the cycle in which its slot's mark is taken is for that slot. One taken
+earlier can be late. Duplicate descriptors are not detected: each accepted descriptor is estimated on its
+own.
 
 Estimation function
 -------------------
@@ -371,6 +377,7 @@ A full pool (eight subchannels, four DMRS symbols) is 8 x (792 + 3,456) = 33,984
 samples for correlation in each first subchannel and 72 in the others, and 3,456 estimates a subchannel. With
 18% for pipeline fill, bank contention and scheduling, four lanes need about 10,000 cycles and three about
 13,300, against 14,000 cycles (14 us) from the last beat of a slot's last DMRS symbol to its last estimate.
+The bound holds for a slot whose estimation does not queue behind an earlier slot's.
 The output port carries four estimates a cycle, so four lanes fill it exactly.
 
 Resets
@@ -385,21 +392,28 @@ left reset, so no port takes a transfer on the edge where its logic is reset.
 =============== ================ ==================================================================
 reset           minimum length   effect
 =============== ================ ==================================================================
-``rst_n``       4 ``clk`` cycles Queue, scheduler, lanes, angle unit and output are cleared and both
-                                 halves are free. ``est_tvalid`` falls. The extractor discards beats
-                                 until the next slot mark. Descriptors of a slot that started before
-                                 the reset are late. The core shadow is invalid, and ``fft_tready`` and
-                                 ``desc_ready`` stay low until the APB side has sent the whole
-                                 configuration again.
+``rst_n``       6 ``apb_clk``    Queue, scheduler, lanes, angle unit and output are cleared and both
+                cycles (60       halves are free. ``est_tvalid`` falls. The extractor discards beats
+                ``clk`` cycles)  until the next slot mark. Descriptors of a slot that started before
+                                 the reset are late. Events that the core has not yet passed to
+                                 ``STATUS`` are lost. The core shadow is invalid, and ``fft_tready``
+                                 and ``desc_ready`` stay low until the APB side has sent the whole
+                                 configuration again. They rise within 16 ``apb_clk`` cycles after
+                                 the later of the two resets ends.
 ``apb_rst_n``   4 ``apb_clk``    The registers return to their reset values, and ``STATUS`` is cleared.
                 cycles           The APB side then sends the reset configuration to the core, which
                                  applies it from the next slot mark. Slots already in flight finish
-                                 under their own configuration.
+                                 under their own configuration. Events that occur while
+                                 ``apb_rst_n`` is held reach ``STATUS`` after it.
 =============== ================ ==================================================================
 
-The minimum lengths cover the three-flop synchronizer and one cycle of synchronous reset. The crossings
-recover from a reset of either side at any cycle of a transfer, because each side acts on the levels of the
-other's request and acknowledge, not on their edges.
+The minimum of ``apb_rst_n`` covers the three-flop synchronizer and one cycle of synchronous reset. That of
+``rst_n`` also covers the status handshake, whose APB side is not reset with the core. A status request
+that a core reset cuts can still be answered by the APB side up to four ``apb_clk`` cycles later, and a
+transfer that the core started before that answer had crossed back would take it as its own and lose its
+events. The crossings recover from a reset of either side that meets its minimum at any cycle of a
+transfer, because each side acts on the levels of the other's request and acknowledge, not on their
+edges.
 
 In test mode (``scan_mode`` high) each reset input acts at the next edge of its clock, without the
 synchronizer, and has the effects in the table for as long as it is low.

@@ -74,7 +74,7 @@ reason = "config_hold is loaded only while the handshake is idle and stays uncha
 scheme = "qualified"
 from = ["u_config_crossing.event_snapshot"]
 to = ["u_config_crossing.status_event"]
-reason = "event_snapshot is loaded only while the handshake is idle and stays unchanged while status_request is high. APB takes it when u_status_request_sync shows the request and status_ack is still low, two APB cycles after the request is first sampled, and the constraints bound the snapshot's path to one core period."
+reason = "event_snapshot is loaded only while the handshake is idle on both sides (status_request low and status_ack seen low) and stays unchanged while status_request is high. A core reset that cuts a transfer lasts at least 6 apb_clk cycles (the specification's minimum for rst_n), so the APB side has answered the cut request and dropped status_ack, and the core has seen it low, before the core can load another snapshot. APB takes it when u_status_request_sync shows the request and status_ack is still low, two APB cycles after the request is first sampled, and the constraints bound the snapshot's path to one core period."
 
 # subcarrier 3 of each FFT beat is never a DMRS position
 [[allow]]
