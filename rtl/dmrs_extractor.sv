@@ -19,6 +19,8 @@ module dmrs_extractor (
   output logic [1:0][3:0]   half_slot,
   output logic [1:0][13:0]  half_dmrs_mask,
   output logic [1:0][1:0]   half_pscch_len,
+  output logic              held_valid,
+  output logic [3:0]        held_slot,
   output logic              event_slot_wait,
   output logic              write_valid,
   output logic [2:0]        write_bank,
@@ -56,6 +58,7 @@ module dmrs_extractor (
   logic [1:0]   half_free;
   logic         new_half;
   logic         take_slot;
+  logic         mark_arrival;
   logic         close_slot;
   logic         writing;
   logic         write_half;
@@ -229,6 +232,7 @@ module dmrs_extractor (
 
   // Open and close slots
   assign take_slot = consume & head_mark;
+  assign mark_arrival = head_valid & head_mark & !slot_waiting;
   assign close_slot = last_beat | (head_valid & head_mark & writing);
 
   always_ff @(posedge clk) begin
@@ -251,8 +255,10 @@ module dmrs_extractor (
   end
 
   // Copy the configuration at the slot mark
+  // A held mark keeps this copy until it takes its half, because no beat is
+  // classified while it waits and the core shadow can change meanwhile.
   always_ff @(posedge clk) begin
-    if (take_slot) begin
+    if (mark_arrival) begin
       write_mask <= {2'b00, core_cfg_dmrs_mask};
       write_length <= core_cfg_pscch_len;
       write_index <= config_index;
@@ -281,8 +287,13 @@ module dmrs_extractor (
         if (take_slot & (new_half == 1'(h))) begin
           half_writing[h] <= 1'b1;
           half_slot[h] <= head_user[7:4];
-          half_dmrs_mask[h] <= core_cfg_dmrs_mask;
-          half_pscch_len[h] <= core_cfg_pscch_len;
+          if (slot_waiting) begin
+            half_dmrs_mask[h] <= write_mask[13:0];
+            half_pscch_len[h] <= write_length;
+          end else begin
+            half_dmrs_mask[h] <= core_cfg_dmrs_mask;
+            half_pscch_len[h] <= core_cfg_pscch_len;
+          end
         end
       end
     end
@@ -298,6 +309,12 @@ module dmrs_extractor (
       event_slot_wait <= stall & !slot_waiting;
     end
   end
+
+  // Show the held slot to the scheduler
+  // From the cycle after the stall begins the held mark sits in the skid entry,
+  // up to and including the cycle in which it takes its half.
+  assign held_valid = slot_waiting;
+  assign held_slot = skid_user[7:4];
 
   // Keep the pilots of an even PSSCH beat
   clock_gate u_hold_gate (

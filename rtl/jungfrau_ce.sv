@@ -77,6 +77,8 @@ module jungfrau_ce
   logic [1:0][13:0] half_dmrs_mask;
   logic [1:0][1:0]  half_pscch_len;
   logic [1:0]       half_release;
+  logic             held_valid;
+  logic [3:0]       held_slot;
 
   // Bank writes
   logic         write_valid;
@@ -215,6 +217,8 @@ module jungfrau_ce
     .half_slot          (half_slot),
     .half_dmrs_mask     (half_dmrs_mask),
     .half_pscch_len     (half_pscch_len),
+    .held_valid         (held_valid),
+    .held_slot          (held_slot),
     .event_slot_wait    (event_slot_wait),
     .write_valid        (write_valid),
     .write_bank         (write_bank),
@@ -291,6 +295,8 @@ module jungfrau_ce
     .half_dmrs_mask  (half_dmrs_mask),
     .half_pscch_len  (half_pscch_len),
     .half_release    (half_release),
+    .held_valid      (held_valid),
+    .held_slot       (held_slot),
     .event_reject    (event_reject),
     .event_late      (event_late),
     .event_slot_done (event_slot_done),

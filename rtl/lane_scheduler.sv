@@ -19,6 +19,8 @@ module lane_scheduler
   input  logic [1:0][13:0]        half_dmrs_mask,
   input  logic [1:0][1:0]         half_pscch_len,
   output logic [1:0]              half_release,
+  input  logic                    held_valid,
+  input  logic [3:0]              held_slot,
   // Status events
   output logic                    event_reject,
   output logic                    event_late,
@@ -53,6 +55,7 @@ module lane_scheduler
   logic            target_half;
   logic [1:0]      ready_hit;
   logic [1:0]      writing_hit;
+  logic            held_hit;
   logic            hit_half;
   logic            close_now;
   logic            close_half;
@@ -143,6 +146,7 @@ module lane_scheduler
     end
   end
 
+  assign held_hit = held_valid && held_slot == descriptor.slot;
   assign hit_half = !ready_hit[0];
 
   // Check the pattern against the stored symbols
@@ -193,7 +197,7 @@ module lane_scheduler
             end else begin
               state <= SCAN;
             end
-          end else if (!(|writing_hit)) begin
+          end else if (!(|writing_hit) && !held_hit) begin
             event_late <= 1'b1;
             state <= EMPTY;
           end
