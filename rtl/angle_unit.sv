@@ -43,11 +43,17 @@ module angle_unit
   logic [TAGS-1:0]        has_sum;
   logic [TAGS-1:0][2:0]   remaining;
   logic [TAGS-1:0][3:0]   spacing;
-  logic [LANES-1:0]       pick;
+  logic [LANES-1:0]       waiting;
+  logic [LANES-1:0]       pick_first;
+  logic [LANES-1:0]       pick_second;
+  logic [LANES-1:0]       take_first;
+  logic [LANES-1:0]       take_second;
   logic                   take;
+  logic                   take_pair;
   logic [1:0]             pick_tag;
   logic [1:0]             take_tag;
-  sums_t                  take_sums;
+  sums_t                  first_sums;
+  sums_t                  second_sums;
   sums_t                  sum_base;
   sums_t                  sum_total;
   logic                   final_report;
@@ -113,6 +119,15 @@ module angle_unit
     return found;
   endfunction
 
+  // Mark the lanes reporting a transmitter
+  function automatic logic [LANES-1:0] tag_match(input int t);
+    logic [LANES-1:0] match;
+    for (int i = 0; i < LANES; i++) begin
+      match[i] = report_tag[i] == 2'(t);
+    end
+    return match;
+  endfunction
+
   // Find the normalizing shift of one component
   function automatic logic [3:0] needed_shift(input logic signed [SUM_WIDTH-1:0] value);
     logic [3:0] amount;
@@ -149,29 +164,29 @@ module angle_unit
     return next;
   endfunction
 
-  // Pick one waiting report a cycle and take it in the next
+  // Pick up to two waiting reports of one transmitter a cycle and take them in the next
   // A lane holds its report until it sees ready, so the sums are added one cycle after the pick.
-  assign pick = first_set(report_valid & ~report_ready);
-  assign take = |report_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      report_ready <= '0;
-    end else begin
-      report_ready <= pick;
-    end
-  end
+  assign waiting = report_valid & ~report_ready;
+  assign pick_first = first_set(waiting);
 
   always_comb begin
     pick_tag = '0;
-    take_sums = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (pick[i]) begin
+      if (pick_first[i]) begin
         pick_tag = report_tag[i];
       end
-      if (report_ready[i]) begin
-        take_sums = report_sums[i];
-      end
+    end
+  end
+
+  assign pick_second = first_set(waiting & ~pick_first & tag_match(int'(pick_tag)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_first <= '0;
+      take_second <= '0;
+    end else begin
+      take_first <= pick_first;
+      take_second <= pick_second;
     end
   end
 
@@ -179,17 +194,33 @@ module angle_unit
     take_tag <= pick_tag;
   end
 
-  // Add the report to its transmitter's sums
+  // Ready to the taken lanes
+  assign report_ready = take_first | take_second;
+  assign take = |take_first;
+  assign take_pair = |take_second;
+
+  // Select the sums of the taken lanes
+  // The selects are one-hot, so an AND-OR keeps the multiplexer shallow.
+  always_comb begin
+    first_sums = '0;
+    second_sums = '0;
+    for (int i = 0; i < LANES; i++) begin
+      first_sums = first_sums | (report_sums[i] & {$bits(sums_t){take_first[i]}});
+      second_sums = second_sums | (report_sums[i] & {$bits(sums_t){take_second[i]}});
+    end
+  end
+
+  // Add the reports to their transmitter's sums
   assign sum_base = has_sum[take_tag] ? sums[take_tag] : '0;
-  assign final_report = take && remaining[take_tag] == 3'd1;
+  assign final_report = take && remaining[take_tag] == (take_pair ? 3'd2 : 3'd1);
 
   always_comb begin
-    sum_total.timing.i = sum_base.timing.i + take_sums.timing.i;
-    sum_total.timing.q = sum_base.timing.q + take_sums.timing.q;
-    sum_total.fine.i = sum_base.fine.i + take_sums.fine.i;
-    sum_total.fine.q = sum_base.fine.q + take_sums.fine.q;
-    sum_total.coarse.i = sum_base.coarse.i + take_sums.coarse.i;
-    sum_total.coarse.q = sum_base.coarse.q + take_sums.coarse.q;
+    sum_total.timing.i = sum_base.timing.i + first_sums.timing.i + second_sums.timing.i;
+    sum_total.timing.q = sum_base.timing.q + first_sums.timing.q + second_sums.timing.q;
+    sum_total.fine.i = sum_base.fine.i + first_sums.fine.i + second_sums.fine.i;
+    sum_total.fine.q = sum_base.fine.q + first_sums.fine.q + second_sums.fine.q;
+    sum_total.coarse.i = sum_base.coarse.i + first_sums.coarse.i + second_sums.coarse.i;
+    sum_total.coarse.q = sum_base.coarse.q + first_sums.coarse.q + second_sums.coarse.q;
   end
 
   for (genvar t = 0; t < TAGS; t++) begin : g_sums
@@ -220,7 +251,7 @@ module angle_unit
           remaining[t] <= group_minus_one + 3'd1;
         end else if (take && take_tag == 2'(t)) begin
           has_sum[t] <= 1'b1;
-          remaining[t] <= remaining[t] - 3'd1;
+          remaining[t] <= remaining[t] - (take_pair ? 3'd2 : 3'd1);
         end
       end
     end
@@ -394,15 +425,6 @@ module angle_unit
       increment[result.tag] <= {tau_next, omega_next};
     end
   end
-
-  // Mark the lanes reporting a transmitter
-  function automatic logic [LANES-1:0] tag_match(input int t);
-    logic [LANES-1:0] match;
-    for (int i = 0; i < LANES; i++) begin
-      match[i] = report_tag[i] == 2'(t);
-    end
-    return match;
-  endfunction
 
   // Check the offset loop of every transmitter that met no other
   always_comb begin
