@@ -13,5 +13,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/route/top_layers_rc.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
+# Repair slew at global route to 10% under each limit. Routed wires have come out slower than global
+# route's estimate: three pins over 320 ps at SS on Run 11's routed database, and on Run 19's eight
+# loads of one 70-load net at 321.8 ps at FF, where global route's repair had found none over and
+# the ECO stage's Vt swaps had no faster driver left.
+do-5_1_grt: export SLEW_MARGIN = 10
+
 # Skip the stock metrics report, which takes ten minutes a stage at this size
 export SKIP_REPORT_METRICS = 1
