@@ -5,6 +5,33 @@ Jungfrau-CE is the sidelink multi-transmitter channel estimator as one flat ASAP
 1.0.1 is the current release; its layout and its sign-off are release 1.0's, and it adds reports of
 that layout. Each figure here names the run that made it.
 
+Known defects of releases 1.0 and 1.0.1
+----------------------------------------
+
+Releases 1.0 and 1.0.1 are built from the RTL of 156405d, which has the defects below. Each is seen at
+the ports with legal input, and each is mended on main with a bench test that fails on the released
+RTL. No layout of the mended RTL is signed off yet, so no release holds the mends.
+
+============================================== ==========================================================
+defect in releases 1.0 and 1.0.1               mend on main
+============================================== ==========================================================
+descriptors of a slot whose mark waits for a   they wait at the head of the queue until the slot is
+half are dropped as late, the slot is never    handed to estimation (Jungfrau-CE specification,
+closed, and a second such slot stops the FFT   Descriptors)
+input until a core reset
+a slot whose mark waited is stored and judged  the slot keeps the configuration in force at its mark
+under the configuration present when it gets
+its half
+a core reset of 4 ``clk`` cycles that cuts a   the minimum length of ``rst_n`` is 6 ``apb_clk`` cycles
+status transfer can lose the next status       (Jungfrau-CE specification, Resets); the RTL is unchanged
+event
+``POOL`` takes a mask of 10 to 12 symbols      refused with ``apb_pslverr``, ``POOL`` unchanged
+``CFG_STATE[0]`` reads 0 in the access right   reads 1
+after a ``POOL`` write
+with five or six lanes, a lone transmitter's   at most 19 cycles at every lane count from three to six;
+offset loop takes 21 or 22 cycles              releases 1.0 and 1.0.1 have three lanes, where it takes 19
+============================================== ==========================================================
+
 Release 1.0.1
 -------------
 
