@@ -1414,6 +1414,48 @@ module jungfrau_ce_tb;
     note($sformatf("%s: ID shows %0d lanes, POOL %h, CFG_STATE configured after %0d polls", what, lanes_reported, POOL_RESET, used));
   endtask
 
+  // Refuse POOL masks of five to twelve symbols, each followed by reads of POOL and CFG_STATE
+  task automatic pool_symbol_count_check();
+    logic [13:0] masks [11];
+    logic [31:0] value;
+    int symbols;
+    note("registers: POOL masks of five to twelve symbols are refused and leave POOL and the core as they were");
+    masks[0] = 14'h003E;
+    masks[1] = 14'h007E;
+    masks[2] = 14'h00FE;
+    masks[3] = 14'h01FE;
+    masks[4] = 14'h03FE;
+    masks[5] = 14'h07FE;
+    masks[6] = 14'h0FFE;
+    masks[7] = 14'h1FFE;
+    masks[8] = 14'h1FF8;
+    masks[9] = 14'h1EDE;
+    masks[10] = 14'h1FFC;
+    for (int index = 0; index < 11; index++) begin
+      value = {14'h0, index % 2 == 0 ? 2'd3 : 2'd2, 2'b00, masks[index]};
+      symbols = $countones(masks[index]);
+      expect_write(ADDRESS_POOL, value, 4'hF, 1'b1, $sformatf("POOL with %0d symbols", symbols));
+      expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, $sformatf("POOL after a refused write of %0d symbols", symbols));
+      expect_read(ADDRESS_CFG_STATE, CFG_CONFIGURED, 1'b0, $sformatf("CFG_STATE after a refused POOL write of %0d symbols, which must not reach the core", symbols));
+    end
+  endtask
+
+  // Read CFG_STATE in the access right after a POOL write, and again until the core has the value
+  task automatic cfg_state_after_pool_write_check(input logic [31:0] value);
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    int used;
+    expect_write(ADDRESS_POOL, value, 4'hF, 1'b0, "POOL write before an immediate CFG_STATE read");
+    apb_access(1'b0, ADDRESS_CFG_STATE, '0, 4'h0, 1'b1, data, error, completed);
+    if (!completed || error || data !== 32'h3) begin
+      report_error($sformatf("CFG_STATE read in the access right after a write of %h to POOL gave %h with pslverr %0b, expected 3 (update pending, core configured)",
+                             value, data, error));
+    end
+    wait_cfg_state(CFG_CONFIGURED, 200, 1'b1, "after the immediate CFG_STATE read", used);
+    note($sformatf("registers: CFG_STATE %h in the access right after a write of %h to POOL, pending cleared after %0d more polls", data, value, used));
+  endtask
+
   // Exercise the register rules before any traffic
   task automatic check_register_rules();
     int used;
@@ -1426,12 +1468,15 @@ module jungfrau_ce_tb;
     expect_write(ADDRESS_POOL, 32'h0003_049E, 4'hF, 1'b1, "POOL with six symbols");
     expect_write(ADDRESS_POOL, 32'h0007_0492, 4'hF, 1'b1, "POOL with a reserved bit");
     expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, "POOL after refused writes");
+    pool_symbol_count_check();
     expect_write(ADDRESS_POOL, 32'h0002_0000, 4'b0100, 1'b0, "POOL byte 2 alone");
     expect_read(ADDRESS_POOL, 32'h0002_0492, 1'b0, "POOL after a byte 2 write");
     expect_write(ADDRESS_POOL, 32'h0000_0093, 4'b0001, 1'b1, "POOL byte 0 setting symbol 0");
     expect_read(ADDRESS_POOL, 32'h0002_0492, 1'b0, "POOL after a refused byte 0 write");
     expect_write(ADDRESS_POOL, POOL_RESET, 4'hF, 1'b0, "POOL back to its reset value");
     wait_cfg_state(CFG_CONFIGURED, 200, 1'b1, "POOL restore", used);
+    cfg_state_after_pool_write_check(POOL_ALTERNATE);
+    cfg_state_after_pool_write_check(POOL_RESET);
     expect_read(12'h007, POOL_RESET, 1'b0, "POOL at byte address 7");
     expect_write(ADDRESS_ID, 32'h0, 4'hF, 1'b1, "write to ID");
     check_id();
