@@ -22,6 +22,10 @@ module jungfrau_ce_tb;
   localparam int RANDOM_SLOT_BEATS = 240;
   localparam int QUEUE_DEPTH = 16;
 
+  // Specified minimum reset lengths; rst_n's 60 clk cycles are its 6 apb_clk cycles at the specified clocks
+  localparam int CORE_RESET_CYCLES = 60;
+  localparam int APB_RESET_CYCLES = 4;
+
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_POOL = 12'h004;
@@ -744,7 +748,7 @@ module jungfrau_ce_tb;
     for (int op = 0; op < apb_count; op++) begin
       if (apb_is_end_op(op) && apb_mem[op][63:60] == OP_READ && apb_mem[op][59:50] == ADDRESS_STATUS[11:2]) final_status_scripted = 1'b1;
     end
-    watchdog_cycles = 200000 + 3 * (fft_count + int'(idle_total)) + (run_backpressure ? 8 : 3) * expect_count + (run_both_resets ? 250000 : 0);
+    watchdog_cycles = 200000 + 3 * (fft_count + int'(idle_total)) + (run_backpressure ? 8 : 3) * expect_count + (run_both_resets ? 250000 : 0) + (run_core_reset ? 600000 : 0);
     note($sformatf("plan: %0d beats required, watchdog at %0d cycles", must_total, watchdog_cycles));
   endtask
 
@@ -1028,11 +1032,11 @@ module jungfrau_ce_tb;
 
   // Pulse rst_n alone for its minimum length, then offer a beat and a descriptor at once
   task automatic core_cut(input int beat, input logic [63:0] stale_descriptor);
-    note($sformatf("core reset: rst_n low for 4 clk cycles at phase %.2f, before FFT beat %0d of slot %0d, estimates %s",
-                   core_reset_phase, beat, slot_number[core_cut_slot], captured_est_tvalid ? "flowing" : "idle"));
+    note($sformatf("core reset: rst_n low for %0d clk cycles at phase %.2f, before FFT beat %0d of slot %0d, estimates %s",
+                   CORE_RESET_CYCLES, core_reset_phase, beat, slot_number[core_cut_slot], captured_est_tvalid ? "flowing" : "idle"));
     #(clk_period * (core_reset_phase - 0.1));
     rst_n = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
     #(clk_period * core_reset_phase);
     rst_n = 1'b1;
     optional_allowed = 1'b0;
@@ -1232,7 +1236,7 @@ module jungfrau_ce_tb;
         fft_offering = 1'b0;
         desc_offering = 1'b0;
         sweep_reset_armed = 1'b0;
-        repeat (4) @(posedge clk);
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
         #(clk_period * clk_phase(sweep_reset_time));
         rst_n = 1'b1;
         if (sweep_reset_final) begin
@@ -1562,13 +1566,13 @@ module jungfrau_ce_tb;
     logic error;
     bit completed;
     int waits_after_reset;
-    note($sformatf("APB reset: apb_rst_n low for 4 apb_clk cycles at phase %.2f, after FFT beat %0d, estimates %s",
-                   apb_reset_phase, file_beats_taken, captured_est_tvalid ? "flowing" : "idle"));
+    note($sformatf("APB reset: apb_rst_n low for %0d apb_clk cycles at phase %.2f, after FFT beat %0d, estimates %s",
+                   APB_RESET_CYCLES, apb_reset_phase, file_beats_taken, captured_est_tvalid ? "flowing" : "idle"));
     #(apb_period * (apb_reset_phase - 0.1));
     apb_rst_n = 1'b0;
     irq_enable_shadow = '0;
     irq_quiet_edges = -4;
-    #(apb_period * 4.0);
+    #(apb_period * APB_RESET_CYCLES);
     apb_rst_n = 1'b1;
 
     // Read POOL in the first cycle after the reset
@@ -1618,7 +1622,7 @@ module jungfrau_ce_tb;
           apb_rst_n = 1'b0;
           irq_enable_shadow = '0;
           irq_quiet_edges = -4;
-          #(apb_period * 4.0);
+          #(apb_period * APB_RESET_CYCLES);
           apb_rst_n = 1'b1;
           apb_access(1'b0, ADDRESS_POOL, '0, 4'h0, 1'b1, pool, error, post_completed);
           post_waits = last_access_waits;
@@ -1806,6 +1810,149 @@ module jungfrau_ce_tb;
     note($sformatf("late event: apb_irq high once for %0d cycles, %0d clears written", longest_run, clears));
   endtask
 
+  // Core reset at its minimum across a status transfer
+
+  // Offer one FFT beat and wait until it is taken; return the cycle that took it
+  task automatic offer_fft_beat(input logic [8:0] user, output int taken_cycle);
+    bit ready;
+    wait_clk_phase(0.1);
+    fft_tdata = '0;
+    fft_tlast = 1'b0;
+    fft_tuser = user;
+    fft_tvalid = 1'b1;
+    forever begin
+      wait_clk_phase(0.9);
+      ready = fft_tready;
+      @(posedge clk);
+      if (ready) break;
+    end
+    taken_cycle = cycle_now();
+    #(clk_period * 0.1);
+    fft_tvalid = 1'b0;
+  endtask
+
+  // Pulse both resets together at their minimum lengths
+  task automatic pulse_both_resets();
+    wait_clk_phase(core_reset_phase);
+    fork
+      begin
+        rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #(clk_period * core_reset_phase);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge apb_clk);
+        #(apb_period * apb_reset_phase);
+        apb_rst_n = 1'b0;
+        irq_enable_shadow = '0;
+        irq_quiet_edges = -4;
+        #(apb_period * APB_RESET_CYCLES);
+        apb_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Wait until desc_ready is high before a clk edge; return that edge's cycle, or -1
+  task automatic wait_desc_ready(input int limit, output int ready_cycle);
+    ready_cycle = -1;
+    for (int waited = 0; waited < limit; waited++) begin
+      wait_clk_phase(0.9);
+      if (desc_ready) begin
+        @(posedge clk);
+        ready_cycle = cycle_now();
+        return;
+      end
+    end
+  endtask
+
+  // One trial: a held slot mark starts a status transfer, the core reset cuts it, a late descriptor follows
+  task automatic status_after_core_reset_trial(input int mark_delay, input int reset_delay, input int descriptor_delay,
+                                               output bit lost);
+    real write_edge;
+    real mark_edge;
+    int taken_cycle;
+    int mark_cycle;
+    int ready_cycle;
+    logic [31:0] data;
+    logic error;
+    lost = 1'b0;
+
+    // Start from both resets with both halves free
+    pulse_both_resets();
+    wait_desc_ready(2000, ready_cycle);
+    if (ready_cycle < 0) begin
+      report_error("status sweep: desc_ready did not rise within 2000 cycles of both resets");
+      return;
+    end
+
+    // Take both halves with the marks of slots 0 and 1
+    offer_fft_beat(9'h100, taken_cycle);
+    offer_fft_beat(9'h110, taken_cycle);
+
+    // Write POOL and take slot 2's mark mark_delay clk edges after the edge that completes the write
+    expect_write(ADDRESS_POOL, POOL_RESET, 4'hF, 1'b0, "status sweep: POOL write");
+    write_edge = $realtime - apb_period * 0.1;
+    mark_edge = clk_first_edge + ($floor((write_edge - clk_first_edge) / clk_period) + real'(mark_delay)) * clk_period;
+    #(mark_edge - clk_period * 0.9 - $realtime);
+    fft_tuser = 9'h120;
+    fft_tvalid = 1'b1;
+    wait_clk_phase(0.9);
+    if (!fft_tready) report_error($sformatf("status sweep: fft_tready low when slot 2's mark was offered %0d clk cycles after the POOL write", mark_delay));
+    @(posedge clk);
+    mark_cycle = cycle_now();
+    #(clk_period * 0.1);
+    fft_tvalid = 1'b0;
+
+    // Cut the status transfer with rst_n at its minimum length
+    repeat (reset_delay) @(posedge clk);
+    wait_clk_phase(core_reset_phase);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(clk_period * core_reset_phase);
+    rst_n = 1'b1;
+
+    // Offer a late descriptor descriptor_delay cycles after desc_ready returns
+    wait_desc_ready(2000, ready_cycle);
+    if (ready_cycle < 0) begin
+      report_error($sformatf("status sweep: desc_ready did not return within 2000 cycles of the core reset (mark %0d clk after the write, reset %0d cycles after the mark)", mark_delay, reset_delay));
+      return;
+    end
+    repeat (descriptor_delay) @(posedge clk);
+    offer_descriptor(64'h0000_0000_0000_0003);
+
+    // Expect DESC_LATE in STATUS 25 apb_clk cycles later
+    repeat (25) @(posedge apb_clk);
+    apb_read(ADDRESS_STATUS, data, error);
+    last_progress_cycle = cycle_now();
+    if (error || data[1] !== 1'b1) begin
+      lost = 1'b1;
+      report_error($sformatf("status sweep: STATUS reads %h 25 apb_clk cycles after a late descriptor, DESC_LATE missing; slot 2's mark %0d clk cycles after the POOL write, rst_n low for %0d cycles from %0d cycles after the mark, descriptor %0d cycles after desc_ready returned",
+                             data, mark_delay, CORE_RESET_CYCLES, reset_delay, descriptor_delay));
+    end
+  endtask
+
+  // Sweep the mark over 4 to 40 cycles after the write and the reset over 0 to 10 after the mark; the
+  // descriptor's delay steps through 0 to 12 with them, so every delay meets every mark and reset offset.
+  task automatic status_after_core_reset_sweep();
+    int trials;
+    int failures;
+    int start_cycle;
+    bit lost;
+    note($sformatf("status sweep: a core reset of %0d clk cycles after a held slot mark, then a late descriptor whose DESC_LATE must reach STATUS", CORE_RESET_CYCLES));
+    trials = 0;
+    failures = 0;
+    start_cycle = cycle_now();
+    for (int mark_delay = 4; mark_delay <= 40; mark_delay++) begin
+      for (int reset_delay = 0; reset_delay <= 10; reset_delay++) begin
+        status_after_core_reset_trial(mark_delay, reset_delay, (mark_delay + 4 * reset_delay) % 13, lost);
+        trials++;
+        if (lost) failures++;
+      end
+    end
+    note($sformatf("status sweep: DESC_LATE missing in %0d of %0d trials, %0d cycles", failures, trials, cycle_now() - start_cycle));
+  endtask
+
   // Resets in test mode
 
   // In test mode the raw reset inputs act at the next edge, without the synchronizers.
@@ -1889,7 +2036,7 @@ module jungfrau_ce_tb;
     apb_rst_n = 1'b0;
     irq_enable_shadow = '0;
     irq_quiet_edges = -4;
-    #(apb_period * 4.0);
+    #(apb_period * APB_RESET_CYCLES);
     apb_rst_n = 1'b1;
     apb_access(1'b1, ADDRESS_POOL, 32'h0000_0492, 4'hF, 1'b1, unused, error, completed);
     waits = last_access_waits;
@@ -1940,7 +2087,7 @@ module jungfrau_ce_tb;
     matching_enabled = !run_both_resets;
 
     // Apply both resets from time zero
-    #(clk_first_edge + clk_period * 15.5);
+    #(clk_first_edge + clk_period * (CORE_RESET_CYCLES - 0.5));
     rst_n = 1'b1;
     wait (apb_checks_enabled);
     @(posedge apb_clk);
@@ -1997,6 +2144,7 @@ module jungfrau_ce_tb;
       else note($sformatf("descriptor queue: %0d of %0d waiting descriptors taken before the handoff of slot %0d", taken_at_first_handoff, queue_waiting, slot_number[0]));
     end
     if (run_core_reset) core_hold_check();
+    if (run_core_reset) status_after_core_reset_sweep();
     if (run_apb_config) late_event_check();
     if (run_apb_reset) test_mode_reset_check();
     if (run_apb_reset) refused_write_after_reset_check();
