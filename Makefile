@@ -69,7 +69,7 @@ FINAL_VT = ASAP7_USE_VT="LVT SLVT RVT" \
 		asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef)' \
 	ECO_TWIN_LEFS=$(PLATFORM_HOME)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
 
-.PHONY: all synth floorplan global-place place cts global-route route finish signoff check-constraints check-floorplan scan-shift power-sources image ci ci-function ci-flow ci-early proofs clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route route finish signoff check-constraints check-floorplan scan-shift power-sources image ci ci-function ci-flow ci-early proofs offset-loop clean FORCE
 
 all: place
 
@@ -290,6 +290,29 @@ ci:
 ci-function:
 	signoff run signoff/jungfrau_ce.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/signoff_ci
 	$(MAKE) --no-print-directory proofs
+	$(MAKE) --no-print-directory offset-loop
+
+# The bench's offset_loop run at every accepted lane count. Sign-off's bench takes the design as it
+# stands, so the bench is built again here for each count, with BENCH_LANES as the design's LANES.
+OFFSET_LOOP_LANES = 3 4 5 6
+OFFSET_LOOP = $(BUILD_DIR)/offset_loop
+offset-loop: $(addprefix offset-loop-,$(OFFSET_LOOP_LANES))
+
+offset-loop-%:
+	@mkdir -p $(OFFSET_LOOP)
+	@echo "offset-loop: building the bench with LANES $*"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -DBENCH_LANES=$* \
+		--top-module jungfrau_ce_tb --Mdir $(OFFSET_LOOP)/lanes_$* -o bench \
+		$(RTL_FILES) tests/reset_xcheck/icg_cell_model.sv tb/fakeram7_256x256.sv tb/jungfrau_ce_tb.sv > $(OFFSET_LOOP)/lanes_$*_build.log 2>&1 \
+		|| { tail -n 20 $(OFFSET_LOOP)/lanes_$*_build.log; exit 1; }
+	@echo "offset-loop: running +test=offset_loop with LANES $*"
+	@$(OFFSET_LOOP)/lanes_$*/bench +test=offset_loop +period_ns=1 > $(OFFSET_LOOP)/lanes_$*.log 2>&1; \
+		result=$$?; \
+		grep -E 'ERROR|%Error|BENCH' $(OFFSET_LOOP)/lanes_$*.log; \
+		if [ $$result -ne 0 ] || ! grep -qx 'BENCH PASS' $(OFFSET_LOOP)/lanes_$*.log; then \
+			echo "offset-loop: LANES $* failed, log in $(OFFSET_LOOP)/lanes_$*.log"; \
+			exit 1; \
+		fi
 
 # Prove the equivalent mutants and the wait bound at a bank
 proofs:

@@ -325,10 +325,23 @@ def slot_wait():
     return Scenario("slot_wait", 111, slots, offers)
 
 
+def offset_loop():
+    # With L = 2 and symbol 1 in the pattern, a group's lanes report in one cycle when each reads as many
+    # words, so one slot for each group size from three to six gives the longest loop at every lane count
+    randomizer = random.Random(112)
+    slots = [SlotPlan(number, [make_transmitter(randomizer, 0, 0, count, FULL_PATTERN)], idle_before=idle)
+             for number, count, idle in ((2, 3, 0), (3, 4, 0), (4, 5, 4000), (5, 6, 6000))]
+    offers = []
+    for index, plan in enumerate(slots):
+        offer_all(offers, index, plan, symbol_beats(5))
+    steps = [ApbStep(0, 0, OP_WRITE, model.REGISTER_POOL, FULL_PATTERN | 2 << 16)]
+    return Scenario("offset_loop", 112, slots, offers, steps)
+
+
 def scenarios(lanes):
     return [workload(), backpressure(), one_tx_eight_sub(), pscch_not_first(), empty_and_late(), rejected(),
             reset_traffic("core_reset", 107, 7), reset_traffic("apb_reset", 108, 9),
-            reset_traffic("both_resets", 109, 13), apb_config(lanes), slot_wait()]
+            reset_traffic("both_resets", 109, 13), apb_config(lanes), slot_wait(), offset_loop()]
 
 
 # Channel and FFT grid
@@ -454,6 +467,10 @@ def pool_configs(scenario, first_beats, step_counts):
               if step.op == OP_WRITE and step.address == model.REGISTER_POOL and model.pool_value_valid(step.data)]
     for first in first_beats:
         for count, value in writes:
+            # The bench finishes the writes due at beat 0 before it sends the first beat
+            if count == 0:
+                current = value
+                continue
             if abs(count - first) < PENDING_MARGIN_BEATS:
                 raise model.AmbiguousTiming(f"POOL write at beat {count} races the slot mark at {first}")
             if count < first:

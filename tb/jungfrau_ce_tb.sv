@@ -226,7 +226,12 @@ module jungfrau_ce_tb;
   int unsigned apb_random = 32'h0BAD_5EED;
   int stall_left = 0;
 
+  // make offset-loop builds other lane counts; sign-off's bench takes the design as it stands
+`ifdef BENCH_LANES
+  jungfrau_ce #(.LANES(`BENCH_LANES)) dut (
+`else
   jungfrau_ce dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .apb_clk(apb_clk),
@@ -2079,7 +2084,7 @@ module jungfrau_ce_tb;
     run_apb_config = test_name == "apb_config";
     if (!(run_workload || run_backpressure || run_core_reset || run_apb_reset || run_both_resets || run_apb_config ||
           test_name == "one_tx_eight_sub" || test_name == "pscch_not_first" || test_name == "empty_and_late" ||
-          test_name == "rejected" || test_name == "slot_wait")) begin
+          test_name == "rejected" || test_name == "slot_wait" || test_name == "offset_loop")) begin
       fail_now($sformatf("unknown run '%s'", test_name));
     end
     load_vectors();
