@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=both_resets",
       "+test=apb_config",
-      "+test=slot_wait"
+      "+test=slot_wait",
+      "+test=held_mark"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,6 +21,7 @@ NOISE_FLOOR = 20.0
 OP_WRITE = 0
 OP_READ = 1
 OP_WAIT_IRQ = 2
+OP_APB_RESET = 3
 
 # Timing allowances of the expected STATUS, in clk cycles
 STEP_CYCLES = 100
@@ -28,6 +29,7 @@ STATUS_LATENCY = 300
 RETURN_FIXED_CYCLES = 1000
 RETURN_CYCLES_PER_BEAT = 2
 PENDING_MARGIN_BEATS = 288
+MARK_MARGIN_BEATS = 64
 
 
 def symbols_mask(*symbols):
@@ -58,11 +60,14 @@ class SlotPlan:
     full_scale: int = 0
 
 
+# An offer or step marked waiting is made while the slot's held mark waits for a half, after any
+# other step of that wait; the bench gives it the count of the slot's second beat
 @dataclass
 class Offer:
     slot: int
     beats: int
     descriptor: model.Descriptor
+    waiting: bool = False
 
 
 @dataclass
@@ -74,6 +79,15 @@ class ApbStep:
     data: int = None
     error: bool = False
     final: bool = False
+    waiting: bool = False
+
+
+# A slot whose mark must wait for a half, and the slot from whose first beat est_tready is held low
+# until the offers made during that wait are taken
+@dataclass
+class Hold:
+    slot: int
+    stall_from: int = None
 
 
 @dataclass
@@ -87,6 +101,7 @@ class Scenario:
     reset: bool = False
     backpressure: bool = False
     random_idle: float = 0.0
+    holds: list = field(default_factory=list)
 
 
 @dataclass
@@ -338,10 +353,62 @@ def offset_loop():
     return Scenario("offset_loop", 112, slots, offers, steps)
 
 
+def held_mark():
+    # Slots 0 and 1 hold both halves unclosed while slot 2's mark waits and POOL is written
+    randomizer = random.Random(113)
+    pool_written = symbols_mask(2, 6, 10) | 3 << 16
+    pattern_reset = symbols_mask(4, 7, 10)
+    pattern_written = symbols_mask(6, 10)
+    second_write = [make_transmitter(randomizer, 8, 0, 1, pattern_reset),
+                    make_transmitter(randomizer, 9, 0, 1, pattern_written)]
+    after_write = make_transmitter(randomizer, 9, 0, 1, pattern_written)
+
+    # Slots 4 and 5 do the same while slot 6's mark waits and apb_rst_n is pulsed
+    second_reset = [make_transmitter(randomizer, 8, 0, 1, pattern_reset),
+                    make_transmitter(randomizer, 9, 0, 1, pattern_written)]
+    after_reset = make_transmitter(randomizer, 8, 0, 1, pattern_reset)
+
+    # Slots 8 and 9 are closed but kept by est_tready low while slot 10's mark waits for its descriptors
+    first_kept = make_transmitter(randomizer, 1, 2, 1, FULL_PATTERN)
+    second_kept = make_transmitter(randomizer, 1, 5, 1, FULL_PATTERN)
+    waiting_wide = make_transmitter(randomizer, 5, 0, 8, FULL_PATTERN)
+
+    # Slots 10 and 11 are kept the same way while slot 12's mark waits, and slot 13 must still be taken
+    third_kept = make_transmitter(randomizer, 2, 1, 1, FULL_PATTERN)
+    waiting_narrow = make_transmitter(randomizer, 6, 3, 2, FULL_PATTERN)
+    following = make_transmitter(randomizer, 3, 4, 1, FULL_PATTERN)
+
+    slots = [SlotPlan(0, []), SlotPlan(1, []), SlotPlan(2, second_write[:1]), SlotPlan(3, [after_write]),
+             SlotPlan(4, []), SlotPlan(5, []), SlotPlan(6, second_reset[1:]), SlotPlan(7, [after_reset]),
+             SlotPlan(8, [first_kept], idle_before=3000), SlotPlan(9, [second_kept]),
+             SlotPlan(10, [waiting_wide]), SlotPlan(11, [third_kept]), SlotPlan(12, [waiting_narrow]),
+             SlotPlan(13, [following])]
+    holds = [Hold(2), Hold(6), Hold(10, stall_from=8), Hold(12, stall_from=11)]
+    steps = [ApbStep(2, 0, OP_WRITE, model.REGISTER_POOL, pool_written, waiting=True),
+             ApbStep(6, 0, OP_APB_RESET, 0, waiting=True)]
+
+    def close_empty(number):
+        return model.Descriptor(slot=number, last=True, empty=True)
+
+    offers = [Offer(2, 0, close_empty(0), waiting=True), Offer(2, 0, close_empty(1), waiting=True)]
+    offers += [Offer(2, symbol_beats(5), describe(2, transmitter)) for transmitter in second_write]
+    offers += [Offer(2, symbol_beats(5), close_empty(2)), Offer(3, symbol_beats(5), describe(3, after_write, True))]
+    offers += [Offer(6, 0, close_empty(4), waiting=True), Offer(6, 0, close_empty(5), waiting=True)]
+    offers += [Offer(6, symbol_beats(5), describe(6, transmitter)) for transmitter in second_reset]
+    offers += [Offer(6, symbol_beats(5), close_empty(6)), Offer(7, symbol_beats(5), describe(7, after_reset, True))]
+    offers += [Offer(8, symbol_beats(5), describe(8, first_kept, True)),
+               Offer(9, symbol_beats(5), describe(9, second_kept, True)),
+               Offer(10, 0, describe(10, waiting_wide), waiting=True), Offer(10, 0, close_empty(10), waiting=True),
+               Offer(11, symbol_beats(5), describe(11, third_kept, True)),
+               Offer(12, 0, describe(12, waiting_narrow, True), waiting=True),
+               Offer(13, symbol_beats(5), describe(13, following, True))]
+    return Scenario("held_mark", 113, slots, offers, steps, holds=holds)
+
+
 def scenarios(lanes):
     return [workload(), backpressure(), one_tx_eight_sub(), pscch_not_first(), empty_and_late(), rejected(),
             reset_traffic("core_reset", 107, 7), reset_traffic("apb_reset", 108, 9),
-            reset_traffic("both_resets", 109, 13), apb_config(lanes), slot_wait(), offset_loop()]
+            reset_traffic("both_resets", 109, 13), apb_config(lanes), slot_wait(), offset_loop(), held_mark()]
 
 
 # Channel and FFT grid
@@ -460,16 +527,27 @@ class FftBeat:
         return f"{value:071x}"
 
 
+def pool_changes(scenario, step_counts):
+    changes = []
+    for step, count in zip(scenario.steps, step_counts):
+        if step.op == OP_WRITE and step.address == model.REGISTER_POOL and model.pool_value_valid(step.data):
+            changes.append((count, step.data, step.waiting))
+        if step.op == OP_APB_RESET:
+            changes.append((count, model.POOL_RESET, step.waiting))
+    return changes
+
+
 def pool_configs(scenario, first_beats, step_counts):
     configs = []
     current = model.POOL_RESET
-    writes = [(count, step.data) for step, count in zip(scenario.steps, step_counts)
-              if step.op == OP_WRITE and step.address == model.REGISTER_POOL and model.pool_value_valid(step.data)]
+    writes = pool_changes(scenario, step_counts)
     for first in first_beats:
-        for count, value in writes:
-            # The bench finishes the writes due at beat 0 before it sends the first beat
-            if count == 0:
-                current = value
+        for count, value, waiting in writes:
+            # The bench finishes the writes due at beat 0 before it sends the first beat, and those made
+            # while a mark waits after that mark
+            if count == 0 or waiting:
+                if count <= first:
+                    current = value
                 continue
             if abs(count - first) < PENDING_MARGIN_BEATS:
                 raise model.AmbiguousTiming(f"POOL write at beat {count} races the slot mark at {first}")
@@ -602,6 +680,75 @@ def expected_apb(scenario, lanes, events, step_counts, first_beats, cycles_at):
     return lines, registers.status
 
 
+def held_apb(scenario, lanes, outcomes, offer_counts, windows, close_counts, beats, step_counts):
+    # Place each event by the beat count of its cause and a rank within that count: a held mark's
+    # SLOT_WAIT first, since the bench lets it reach STATUS before the wait's steps, then those steps,
+    # then the offers made during the wait, then everything else
+    events = []
+    for hold in scenario.holds:
+        events.append(((windows[hold.slot].first_beat + 1, 0), 0, model.STATUS_SLOT_WAIT))
+    close_ranks = [None] * len(windows)
+    for outcome, offer, count in zip(outcomes, scenario.offers, offer_counts):
+        rank = 2 if offer.waiting and outcome.taken_count == count else 3
+        if outcome.closes and close_ranks[outcome.window] is None:
+            close_ranks[outcome.window] = rank
+        if outcome.kind == "rejected":
+            events.append(((outcome.taken_count, rank), STATUS_LATENCY, model.STATUS_DESC_REJECT))
+        if outcome.kind == "late":
+            events.append(((outcome.taken_count, rank), STATUS_LATENCY, model.STATUS_DESC_LATE))
+    for index, close in enumerate(close_counts):
+        if close is not None:
+            delay = RETURN_FIXED_CYCLES + RETURN_CYCLES_PER_BEAT * beats[index] + STATUS_LATENCY
+            events.append(((close, close_ranks[index]), delay, model.STATUS_SLOT_DONE))
+
+    # Sort each event before or after an APB reset made during a wait, where a second beat can be taken
+    def after(event, reset):
+        (count, rank), delay, _ = event
+        if count > reset + 1 or (count == reset and rank == 2):
+            return True
+        if count + delay < reset or (count == reset and rank == 0):
+            return False
+        raise model.AmbiguousTiming(f"{scenario.name}: event at beat {count} against the APB reset at {reset}")
+
+    registers = model.Registers(lanes)
+    lines = []
+    last_reset = None
+    for step, count in zip(scenario.steps, step_counts):
+        if step.final:
+            status = 0
+            for event in events:
+                if last_reset is None or after(event, last_reset):
+                    status |= event[2]
+            registers.status = status
+            lines.append((count, OP_READ, model.REGISTER_STATUS, status, False))
+        elif step.waiting and step.op == OP_APB_RESET:
+            registers = model.Registers(lanes)
+            last_reset = count
+            lines.append((count, OP_APB_RESET, 0, 0, False))
+        elif step.waiting and step.op == OP_WRITE:
+            error = registers.write(step.address, step.data)
+            lines.append((count, OP_WRITE, step.address, step.data, error))
+        else:
+            raise ValueError(f"{scenario.name}: a run with held marks takes only writes and APB resets made while a mark waits")
+    return lines, registers.status
+
+
+def scripted_apb(scenario, lanes, events, step_counts, first_beats, cycles_at):
+    # Keep the events of the slots after a core reset, which must not change what STATUS shows
+    if scenario.reset:
+        before = 0
+        after = 0
+        for event in events:
+            if event.after_reset:
+                after |= event.bit
+            else:
+                before |= event.bit
+        if before & ~after:
+            raise model.AmbiguousTiming(f"{scenario.name}: STATUS bits {before & ~after:#x} depend on the reset")
+        events = [event for event in events if event.after_reset]
+    return expected_apb(scenario, lanes, events, step_counts, first_beats, cycles_at)
+
+
 # Case generation
 
 def generate(scenario, lanes, output, command):
@@ -614,28 +761,41 @@ def generate(scenario, lanes, output, command):
     first_beats = [leading + SLOT_BEATS * index for index in range(len(scenario.slots))]
     total_beats = leading + SLOT_BEATS * len(scenario.slots)
     scenario.steps.append(ApbStep(None, 0, OP_READ, model.REGISTER_STATUS, final=True))
-    step_counts = [total_beats if step.final else first_beats[step.slot] + step.beats for step in scenario.steps]
-    offer_counts = [first_beats[offer.slot] + offer.beats for offer in scenario.offers]
+    held = [hold.slot for hold in scenario.holds]
+    for item in scenario.steps + scenario.offers:
+        if item.waiting and item.slot not in held:
+            raise ValueError(f"{scenario.name}: an offer or step waits on slot {item.slot}, whose mark is not held")
+    step_counts = [total_beats if step.final else first_beats[step.slot] + (1 if step.waiting else step.beats)
+                   for step in scenario.steps]
+    offer_counts = [first_beats[offer.slot] + (1 if offer.waiting else offer.beats) for offer in scenario.offers]
     configs = pool_configs(scenario, first_beats, step_counts)
     stream = build_stream(scenario, randomizer, configs)
     assert len(stream) == total_beats
 
     # Run the extractor with each POOL write applied when the core takes it
     extractor = model.Extractor(model.PoolConfig.from_register(model.POOL_RESET))
+    changes = pool_changes(scenario, step_counts)
     for position, beat in enumerate(stream):
-        for step, count in zip(scenario.steps, step_counts):
-            if (count == position and step.op == OP_WRITE and step.address == model.REGISTER_POOL
-                    and model.pool_value_valid(step.data)):
-                extractor.config = model.PoolConfig.from_register(step.data)
+        for count, value, _ in changes:
+            if count == position:
+                extractor.config = model.PoolConfig.from_register(value)
         extractor.beat(beat.tuser, beat.tlast, beat.elements)
     windows = [model.SlotWindow(slot.number, slot.first_beat, slot.handoff_count, slot.config)
                for slot in extractor.slots]
     assert [window.first_beat for window in windows] == first_beats
     assert [window.config for window in windows] == configs
 
-    # Take the descriptors
+    # Take the descriptors; those offered while their own slot's mark waits are taken after that mark
+    margin = MARK_MARGIN_BEATS
+    if scenario.holds:
+        margin = 1
+        for count, offer in zip(offer_counts, scenario.offers):
+            for window in windows:
+                if (not offer.waiting and window.number == offer.descriptor.slot
+                        and abs(count - window.first_beat) < MARK_MARGIN_BEATS):
+                    raise model.AmbiguousTiming(f"{scenario.name}: descriptor at beat {count} races its slot mark")
     outcomes = model.take_descriptors(windows, [(count, offer.descriptor)
-                                                for count, offer in zip(offer_counts, scenario.offers)])
+                                                for count, offer in zip(offer_counts, scenario.offers)], margin)
     for outcome in outcomes:
         descriptor = outcome.descriptor
         print(f"{scenario.name}:   slot {descriptor.slot:2d} tid {descriptor.transmitter:2d} "
@@ -673,25 +833,19 @@ def generate(scenario, lanes, output, command):
         if outcome.closes and close_counts[outcome.window] is None:
             close_counts[outcome.window] = outcome.taken_count
     beats_per_slot = [len(beats) for beats in expected]
-    cycles_per_beat = math.inf if scenario.backpressure else RETURN_CYCLES_PER_BEAT
-    verdicts, returns, cycles_at = model.slot_wait_verdicts(
-        first_beats, [window.handoff_count for window in windows], close_counts, beats_per_slot,
-        lambda count: prefix[count], cycles_per_beat, RETURN_FIXED_CYCLES)
+    if scenario.holds:
+        verdicts = [index in held for index in range(len(windows))]
+        apb_lines, status = held_apb(scenario, lanes, outcomes, offer_counts, windows, close_counts,
+                                     beats_per_slot, step_counts)
+    else:
+        cycles_per_beat = math.inf if scenario.backpressure else RETURN_CYCLES_PER_BEAT
+        verdicts, returns, cycles_at = model.slot_wait_verdicts(
+            first_beats, [window.handoff_count for window in windows], close_counts, beats_per_slot,
+            lambda count: prefix[count], cycles_per_beat, RETURN_FIXED_CYCLES)
 
-    # Predict STATUS and the scripted register reads
-    events = status_events(scenario, outcomes, windows, verdicts, returns, cycles_at)
-    if scenario.reset:
-        before = 0
-        after = 0
-        for event in events:
-            if event.after_reset:
-                after |= event.bit
-            else:
-                before |= event.bit
-        if before & ~after:
-            raise model.AmbiguousTiming(f"{scenario.name}: STATUS bits {before & ~after:#x} depend on the reset")
-        events = [event for event in events if event.after_reset]
-    apb_lines, status = expected_apb(scenario, lanes, events, step_counts, first_beats, cycles_at)
+        # Predict STATUS and the scripted register reads
+        events = status_events(scenario, outcomes, windows, verdicts, returns, cycles_at)
+        apb_lines, status = scripted_apb(scenario, lanes, events, step_counts, first_beats, cycles_at)
 
     # Write the files
     folder = output / scenario.name
@@ -709,8 +863,13 @@ def generate(scenario, lanes, output, command):
                           for window, beats in zip(windows, expected)]
     if scenario.reset:
         files["expect_after.mem"] = [expect_line(beat) for beat in expected[-1]]
-    files["count.mem"] = [f"{len(files[name]):08x}"
-                          for name in ("fft.mem", "desc.mem", "expect.mem", "apb.mem", "slots.mem")]
+    counted = ["fft.mem", "desc.mem", "expect.mem", "apb.mem", "slots.mem"]
+    if scenario.holds:
+        stall_none = 0xFFFFFFFF
+        files["holds.mem"] = [f"{(stall_none if hold.stall_from is None else hold.stall_from) << 32 | hold.slot:016x}"
+                              for hold in scenario.holds]
+        counted.append("holds.mem")
+    files["count.mem"] = [f"{len(files[name]):08x}" for name in counted]
     for name, lines in files.items():
         (folder / name).write_text("".join(line + "\n" for line in lines))
 
@@ -735,6 +894,10 @@ def generate(scenario, lanes, output, command):
                        f"{int(descriptor.empty)}: {outcome.kind} {outcome.reason}".rstrip())
     if scenario.reset:
         summary.append("expect_after.mem holds the beats of the last slot, which follows the reset.")
+    for hold in scenario.holds:
+        stall = ("" if hold.stall_from is None else
+                 f", est_tready low from the first beat of slot {windows[hold.stall_from].number}")
+        summary.append(f"held mark: slot {windows[hold.slot].number}{stall}")
     (folder / "generated.txt").write_text("\n".join(summary) + "\n")
     print(f"{scenario.name}: {len(stream)} fft beats, {len(files['expect.mem'])} expected beats, "
           f"STATUS {status:#x}, {time.time() - started:.1f} s")

@@ -13,6 +13,7 @@ module jungfrau_ce_tb;
   localparam int MAX_UNITS = 1 << 14;
   localparam int UNIT_KEYS = 1 << 13;
   localparam int MAX_PRINTED_ERRORS = 25;
+  localparam int MAX_HOLDS = 16;
 
   // Stream format
   localparam int UNIT_BEATS = 216;
@@ -43,6 +44,12 @@ module jungfrau_ce_tb;
   localparam logic [3:0] OP_WRITE = 4'd0;
   localparam logic [3:0] OP_READ = 4'd1;
   localparam logic [3:0] OP_WAIT_IRQ = 4'd2;
+  localparam logic [3:0] OP_APB_RESET = 4'd3;
+
+  // Held slot marks: the stall that shows a wait, the release of est_tready, and the bound on progress
+  localparam int HELD_SETTLE_CYCLES = 300;
+  localparam int HELD_RELEASE_CYCLES = 50;
+  localparam int HELD_DEADLINE_CYCLES = 30000;
 
   // Run settings
   string test_name = "";
@@ -125,6 +132,18 @@ module jungfrau_ce_tb;
   int slot_seen_optional [MAX_SLOTS];
   int slot_dmrs_cycle [MAX_SLOTS];
   int slot_done_cycle [MAX_SLOTS];
+  int slot_mark_cycle [MAX_SLOTS];
+
+  // Held slot marks
+  int hold_count = 0;
+  int hold_entry [MAX_HOLDS];
+  int hold_stall_from [MAX_HOLDS];
+  int hold_low_run [MAX_HOLDS];
+  int hold_apb_left [MAX_HOLDS];
+  int hold_offers_left [MAX_HOLDS];
+  int hold_release_cycle [MAX_HOLDS];
+  bit hold_settled [MAX_HOLDS];
+  bit holds_loaded = 1'b0;
 
   // Expected work units
   int unit_count = 0;
@@ -414,9 +433,11 @@ module jungfrau_ce_tb;
   // Stop the run at once
   task automatic fail_now(input string message);
     report_error(message);
+    if (error_count > MAX_PRINTED_ERRORS) $display("%t ERROR %s", $realtime, message);
     print_missing_units(5);
     print_summary();
-    $display("BENCH FAIL: %s", first_error);
+    if (error_count > 1) $display("BENCH FAIL: %s; stopped on: %s", first_error, message);
+    else $display("BENCH FAIL: %s", first_error);
     verdict_given = 1'b1;
     $finish;
   endtask
@@ -532,6 +553,51 @@ module jungfrau_ce_tb;
     return "";
   endfunction
 
+  // Read holds.mem: per line, the slot entry from whose first beat est_tready is held low (all ones
+  // for none) and the slot entry whose mark must wait
+  task automatic load_holds();
+    logic [63:0] holds_mem [MAX_HOLDS];
+    string path;
+    int h;
+    path = {case_folder, "/holds.mem"};
+    if (!file_exists(path)) fail_now($sformatf("%s is missing", path));
+    for (int i = 0; i < MAX_HOLDS; i++) holds_mem[i] = 'x;
+    $readmemh(path, holds_mem);
+    for (h = 0; h < hold_count; h++) begin
+      if ($isunknown(holds_mem[h])) fail_now($sformatf("holds.mem line %0d is missing", h));
+      hold_entry[h] = int'(holds_mem[h][31:0]);
+      hold_stall_from[h] = holds_mem[h][63:32] == 32'hFFFF_FFFF ? -1 : int'(holds_mem[h][63:32]);
+      if (hold_entry[h] >= slot_count || hold_stall_from[h] >= hold_entry[h]) fail_now($sformatf("holds.mem line %0d names slot entries %0d and %0d", h, hold_stall_from[h], hold_entry[h]));
+      hold_low_run[h] = 0;
+      hold_apb_left[h] = 0;
+      hold_offers_left[h] = 0;
+      hold_release_cycle[h] = -1;
+      hold_settled[h] = 1'b0;
+    end
+    for (int op = 0; op < apb_count; op++) begin
+      h = hold_of_due(int'(apb_mem[op][95:64]));
+      if (h >= 0) hold_apb_left[h]++;
+    end
+    for (int descriptor = 0; descriptor < desc_count; descriptor++) begin
+      h = hold_of_due(int'(desc_mem[descriptor][95:64]));
+      if (h >= 0) hold_offers_left[h]++;
+    end
+    for (h = 0; h < hold_count; h++) begin
+      note($sformatf("plan: slot %0d's mark must wait for a half; %0d APB steps, then %0d descriptors, are made while it waits%s",
+                     slot_number[hold_entry[h]], hold_apb_left[h], hold_offers_left[h],
+                     hold_stall_from[h] < 0 ? "" : $sformatf(", with est_tready low from the first beat of slot %0d until they are taken", slot_number[hold_stall_from[h]])));
+    end
+    holds_loaded = 1'b1;
+  endtask
+
+  // Find the held mark whose wait an offer or step due at this count belongs to
+  function automatic int hold_of_due(input int due);
+    for (int h = 0; h < hold_count; h++) begin
+      if (due == slot_first_beat[hold_entry[h]] + 1) return h;
+    end
+    return -1;
+  endfunction
+
   task automatic load_vectors();
     string path;
     string problem;
@@ -584,7 +650,7 @@ module jungfrau_ce_tb;
       if (!file_exists(path)) fail_now($sformatf("%s is missing", path));
       $readmemh(path, apb_mem);
       for (int i = 0; i < apb_count; i++) begin
-        if (apb_mem[i][15:1] !== '0 || apb_mem[i][63:60] > OP_WAIT_IRQ) fail_now($sformatf("apb.mem line %0d is not an operation: %h", i, apb_mem[i]));
+        if (apb_mem[i][15:1] !== '0 || apb_mem[i][63:60] > OP_APB_RESET) fail_now($sformatf("apb.mem line %0d is not an operation: %h", i, apb_mem[i]));
       end
       if (apb_count < MAX_APB_OPS && apb_mem[apb_count] !== '1) fail_now("apb.mem is longer than count.mem says");
     end
@@ -615,6 +681,7 @@ module jungfrau_ce_tb;
       slot_seen_optional[entry] = 0;
       slot_dmrs_cycle[entry] = -1;
       slot_done_cycle[entry] = -1;
+      slot_mark_cycle[entry] = -1;
       if (int'(fft_mem[slot_first_beat[entry]][264:261]) != slot_number[entry]) fail_now($sformatf("slots.mem line %0d names slot %0d, its mark in fft.mem slot %0d", entry, slot_number[entry], fft_mem[slot_first_beat[entry]][264:261]));
       if (slot_last_dmrs[entry] < slot_first_beat[entry] || slot_last_dmrs[entry] >= fft_count || (entry + 1 < slot_count && slot_last_dmrs[entry] >= slot_first_beat[entry + 1])) fail_now($sformatf("slots.mem line %0d: last DMRS beat %0d lies outside its slot", entry, slot_last_dmrs[entry]));
       if ((run_core_reset || run_apb_reset || run_both_resets) && seen_numbers[slot_number[entry]]) fail_now($sformatf("slot number %0d repeats in a reset run", slot_number[entry]));
@@ -642,6 +709,11 @@ module jungfrau_ce_tb;
         after_count++;
       end
     end
+
+    // Read the held slot marks and count what waits on each
+    hold_count = count_mem[5] === '1 ? 0 : int'(count_mem[5]);
+    if (hold_count < 0 || hold_count > MAX_HOLDS) fail_now($sformatf("holds.mem count %0d out of range", hold_count));
+    if (hold_count > 0) load_holds();
 
     // Build the work units
     for (int key = 0; key < UNIT_KEYS; key++) begin
@@ -906,6 +978,7 @@ module jungfrau_ce_tb;
     if (cleared_window && captured_est_tvalid) report_error($sformatf("est_tvalid high at cycle %0d after the core reset acted", cycle));
     if (captured_scan_out !== '0) report_error($sformatf("scan_out %h at cycle %0d in functional mode", captured_scan_out, cycle));
     if (captured_fft_tready) last_fft_ready_cycle = cycle;
+    track_holds();
     if (captured_desc_ready) last_desc_ready_cycle = cycle;
 
     // Check that a beat not taken stays on the port
@@ -1008,8 +1081,15 @@ module jungfrau_ce_tb;
     if (run_core_reset && !core_cut_done && (core_cut_armed || beat >= core_cut_latest)) return 1'b1;
     if (apb_next_op >= apb_count) return 1'b0;
     line = apb_mem[apb_next_op];
-    if (apb_is_end_op(apb_next_op) || line[63:60] == OP_WAIT_IRQ) return 1'b0;
+    if (apb_is_end_op(apb_next_op) || line[63:60] == OP_WAIT_IRQ || hold_of_due(int'(line[95:64])) >= 0) return 1'b0;
     return int'(line[95:64]) <= beat;
+  endfunction
+
+  // Release an offer of a held mark's wait once the wait shows and the wait's APB steps are done
+  function automatic bit descriptor_released(input int descriptor);
+    int h;
+    h = hold_of_due(int'(desc_mem[descriptor][95:64]));
+    return h < 0 || (hold_settled[h] && hold_apb_left[h] == 0);
   endfunction
 
   function automatic int descriptor_due(input int descriptor);
@@ -1030,8 +1110,48 @@ module jungfrau_ce_tb;
     last_progress_cycle = cycle;
     for (int entry = 0; entry < slot_count; entry++) begin
       if (slot_first_beat[entry] == beat) note($sformatf("slot %0d: first beat (FFT beat %0d) taken at cycle %0d", slot_number[entry], beat, cycle));
+      if (slot_first_beat[entry] == beat) slot_mark_cycle[entry] = cycle;
       if (slot_last_dmrs[entry] == beat) slot_dmrs_cycle[entry] = cycle;
       if (slot_last_dmrs[entry] == beat && entry == 0) taken_at_first_handoff = descriptors_taken;
+    end
+  endfunction
+
+  function automatic int slot_of_beat(input int beat);
+    int found;
+    found = 0;
+    for (int entry = 0; entry < slot_count; entry++) begin
+      if (slot_first_beat[entry] <= beat) found = entry;
+    end
+    return found;
+  endfunction
+
+  // Count an offer of a held mark's wait, the last of which lets est_tready go high again
+  function automatic void held_offer_taken(input int descriptor, input int cycle);
+    int h;
+    h = hold_of_due(int'(desc_mem[descriptor][95:64]));
+    if (h < 0) return;
+    hold_offers_left[h]--;
+    if (hold_offers_left[h] == 0) note($sformatf("slot %0d: the descriptors offered while its mark waits are taken at cycle %0d", slot_number[hold_entry[h]], cycle));
+  endfunction
+
+  // Watch each held mark: the FFT stream must stall behind it before its wait's steps and offers
+  function automatic void track_holds();
+    int entry;
+    for (int h = 0; h < hold_count; h++) begin
+      entry = hold_entry[h];
+      if (hold_settled[h] || slot_mark_cycle[entry] < 0) continue;
+      if (file_beats_taken >= slot_first_beat[entry] + 3) begin
+        report_error($sformatf("slot %0d: its third beat was taken before fft_tready had been low for %0d cycles, so its mark did not wait for a half as the case needs",
+                               slot_number[entry], HELD_SETTLE_CYCLES));
+        hold_settled[h] = 1'b1;
+      end else begin
+        if (!captured_fft_tready) hold_low_run[h]++;
+        else hold_low_run[h] = 0;
+        if (hold_low_run[h] >= HELD_SETTLE_CYCLES) begin
+          hold_settled[h] = 1'b1;
+          note($sformatf("slot %0d: its mark waits for a half, fft_tready low for %0d cycles after the mark at cycle %0d", slot_number[entry], HELD_SETTLE_CYCLES, slot_mark_cycle[entry]));
+        end
+      end
     end
   endfunction
 
@@ -1065,6 +1185,8 @@ module jungfrau_ce_tb;
     bit ready_fft;
     bit ready_desc;
     logic [63:0] stale_descriptor;
+    int stalled_cycles;
+    stalled_cycles = 0;
     next_beat = 0;
     offered_beat = -1;
     next_descriptor = 0;
@@ -1101,8 +1223,13 @@ module jungfrau_ce_tb;
           descriptors_taken++;
           last_descriptor = desc_data;
           last_descriptor_valid = 1'b1;
+          held_offer_taken(next_descriptor - 1, cycle);
         end
       end
+      if (fft_offering && !ready_fft && offered_beat >= 0) stalled_cycles++;
+      else stalled_cycles = 0;
+      if (hold_count > 0 && stalled_cycles > HELD_DEADLINE_CYCLES) fail_now($sformatf("FFT input stopped: FFT beat %0d of slot %0d offered for %0d cycles with fft_tready low",
+                                                                                     offered_beat, slot_number[slot_of_beat(offered_beat)], stalled_cycles));
       #(clk_period * 0.1);
       if (!fft_offering) fft_tvalid = 1'b0;
       if (!desc_offering) desc_valid = 1'b0;
@@ -1147,7 +1274,7 @@ module jungfrau_ce_tb;
 
         // Offer the next descriptor
         if (!desc_offering && next_descriptor < desc_count && file_beats_taken >= descriptor_due(next_descriptor) &&
-            !(run_core_reset && !core_cut_done && (core_cut_armed || file_beats_taken >= core_cut_latest))) begin
+            descriptor_released(next_descriptor) && !(run_core_reset && !core_cut_done && (core_cut_armed || file_beats_taken >= core_cut_latest))) begin
           desc_data = desc_mem[next_descriptor][63:0];
           desc_valid = 1'b1;
           desc_offering = 1'b1;
@@ -1518,17 +1645,32 @@ module jungfrau_ce_tb;
     logic error;
     int used;
     int waited;
+    int h;
     line = apb_mem[op];
     code = line[63:60];
     address = line[59:48];
     value = line[47:16];
     expected_error = line[0];
+    h = at_end ? -1 : hold_of_due(int'(line[95:64]));
     case (code)
+
+      // A configuration sent while a mark waits must reach the core before that wait's descriptors
       OP_WRITE: begin
         apb_write(address, value, 4'hF, error);
         if (error !== expected_error) report_error($sformatf("apb.mem op %0d: write of %h to %h gave pslverr %0b, expected %0b", op, value, address, error, expected_error));
         note($sformatf("apb.mem op %0d: wrote %h to %h", op, value, address));
-        if (address[11:2] == ADDRESS_POOL[11:2] && !error) wait_cfg_state(CFG_CONFIGURED, 100, 1'b0, $sformatf("apb.mem op %0d", op), used);
+        if (address[11:2] == ADDRESS_POOL[11:2] && !error) wait_cfg_state(CFG_CONFIGURED, 100, h >= 0, $sformatf("apb.mem op %0d", op), used);
+      end
+      OP_APB_RESET: begin
+        #(apb_period * (apb_reset_phase - 0.1));
+        apb_rst_n = 1'b0;
+        irq_enable_shadow = '0;
+        irq_quiet_edges = -4;
+        #(apb_period * APB_RESET_CYCLES);
+        apb_rst_n = 1'b1;
+        note($sformatf("apb.mem op %0d: apb_rst_n low for %0d apb_clk cycles", op, APB_RESET_CYCLES));
+        expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, $sformatf("apb.mem op %0d: POOL after the APB reset", op));
+        wait_cfg_state(CFG_CONFIGURED, 100, h >= 0, $sformatf("apb.mem op %0d", op), used);
       end
       OP_READ: begin
         apb_read(address, data, error);
@@ -1555,6 +1697,7 @@ module jungfrau_ce_tb;
     endcase
     apb_ops_done++;
     last_progress_cycle = cycle_now();
+    if (h >= 0) hold_apb_left[h]--;
   endtask
 
   // Compare the final STATUS, adjusted for what the bench's own resets do
@@ -1653,6 +1796,13 @@ module jungfrau_ce_tb;
     wait_cfg_state(CFG_CONFIGURED, 200, 1'b1, "after the sweep", used);
   endtask
 
+  // Release a step of a held mark's wait once the wait shows
+  function automatic bit apb_step_released(input int op);
+    int h;
+    h = hold_of_due(int'(apb_mem[op][95:64]));
+    return h < 0 || hold_settled[h];
+  endfunction
+
   task automatic apb_process();
     int op;
     check_reset_registers("after power-on reset", 1'b1);
@@ -1678,7 +1828,7 @@ module jungfrau_ce_tb;
       if (run_apb_reset && !apb_cut_done && file_beats_taken >= apb_cut_earliest && (captured_est_tvalid || file_beats_taken >= apb_cut_latest)) begin
         apb_cut();
         apb_cut_done = 1'b1;
-      end else if (op < apb_count && !apb_is_end_op(op) && file_beats_taken >= int'(apb_mem[op][95:64])) begin
+      end else if (op < apb_count && !apb_is_end_op(op) && file_beats_taken >= int'(apb_mem[op][95:64]) && apb_step_released(op)) begin
         apb_execute(op, 1'b0);
         op++;
         apb_next_op = op;
@@ -2051,6 +2201,47 @@ module jungfrau_ce_tb;
     note($sformatf("refused POOL write after the APB reset: %0d wait states, pslverr %0b, POOL unchanged", waits, error));
   endtask
 
+  // Hold est_tready low for each held mark that needs its earlier slots kept, until its wait's offers are taken
+  initial begin
+    wait (holds_loaded);
+    for (int h = 0; h < hold_count; h++) begin
+      if (hold_stall_from[h] < 0) continue;
+      wait (slot_mark_cycle[hold_stall_from[h]] >= 0);
+      @(posedge clk);
+      #(clk_period * 0.25);
+      est_tready = 1'b0;
+      note($sformatf("est_tready held low from the first beat of slot %0d until slot %0d's mark waits and its descriptors are taken",
+                     slot_number[hold_stall_from[h]], slot_number[hold_entry[h]]));
+      wait (hold_settled[h] && hold_offers_left[h] == 0);
+      repeat (HELD_RELEASE_CYCLES) @(posedge clk);
+      #(clk_period * 0.25);
+      est_tready = 1'b1;
+      hold_release_cycle[h] = cycle_now();
+      note($sformatf("est_tready high again at cycle %0d", hold_release_cycle[h]));
+    end
+  end
+
+  // Expect every estimate of a held slot within a bound of its last DMRS beat and of est_tready's release
+  initial begin
+    int entry;
+    int start;
+    wait (holds_loaded);
+    for (int h = 0; h < hold_count; h++) begin
+      entry = hold_entry[h];
+      wait (slot_dmrs_cycle[entry] >= 0 && (hold_stall_from[h] < 0 || hold_release_cycle[h] >= 0));
+      start = slot_dmrs_cycle[entry] > hold_release_cycle[h] ? slot_dmrs_cycle[entry] : hold_release_cycle[h];
+      while (slot_seen_must[entry] < slot_must_beats[entry]) begin
+        @(posedge clk);
+        if (cycle_now() - start > HELD_DEADLINE_CYCLES) begin
+          fail_now($sformatf("slot %0d, whose mark waited for a half: %0d of %0d expected estimate beats seen %0d cycles after its last DMRS beat%s",
+                             slot_number[entry], slot_seen_must[entry], slot_must_beats[entry], HELD_DEADLINE_CYCLES,
+                             hold_stall_from[h] < 0 ? "" : " and est_tready's release"));
+        end
+      end
+      note($sformatf("slot %0d, whose mark waited for a half: all %0d expected estimate beats seen", slot_number[entry], slot_must_beats[entry]));
+    end
+  end
+
   // Watchdog and progress
 
   initial begin
@@ -2084,7 +2275,7 @@ module jungfrau_ce_tb;
     run_apb_config = test_name == "apb_config";
     if (!(run_workload || run_backpressure || run_core_reset || run_apb_reset || run_both_resets || run_apb_config ||
           test_name == "one_tx_eight_sub" || test_name == "pscch_not_first" || test_name == "empty_and_late" ||
-          test_name == "rejected" || test_name == "slot_wait" || test_name == "offset_loop")) begin
+          test_name == "rejected" || test_name == "slot_wait" || test_name == "offset_loop" || test_name == "held_mark")) begin
       fail_now($sformatf("unknown run '%s'", test_name));
     end
     load_vectors();
