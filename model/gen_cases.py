@@ -725,11 +725,12 @@ def held_apb(scenario, lanes, outcomes, offer_counts, windows, close_counts, bea
             registers = model.Registers(lanes)
             last_reset = count
             lines.append((count, OP_APB_RESET, 0, 0, False))
-        elif step.waiting and step.op == OP_WRITE:
+        elif (step.waiting or count == 0) and step.op == OP_WRITE:
             error = registers.write(step.address, step.data)
             lines.append((count, OP_WRITE, step.address, step.data, error))
         else:
-            raise ValueError(f"{scenario.name}: a run with held marks takes only writes and APB resets made while a mark waits")
+            raise ValueError(f"{scenario.name}: a run with held marks takes only writes before the stream, and writes "
+                             f"and APB resets made while a mark waits")
     return lines, registers.status
 
 

@@ -23,7 +23,8 @@ module jungfrau_ce_tb;
   localparam int RANDOM_SLOT_BEATS = 240;
   localparam int QUEUE_DEPTH = 16;
 
-  // Specified minimum reset lengths; rst_n's 60 clk cycles are its 6 apb_clk cycles at the specified clocks
+  // Specified minimum reset lengths
+  // rst_n's minimum of 6 apb_clk cycles is held as 60 clk cycles, its length at the specified clocks.
   localparam int CORE_RESET_CYCLES = 60;
   localparam int APB_RESET_CYCLES = 4;
 
@@ -561,10 +562,11 @@ module jungfrau_ce_tb;
     int h;
     path = {case_folder, "/holds.mem"};
     if (!file_exists(path)) fail_now($sformatf("%s is missing", path));
-    for (int i = 0; i < MAX_HOLDS; i++) holds_mem[i] = 'x;
+    for (int i = 0; i < MAX_HOLDS; i++) holds_mem[i] = '1;
     $readmemh(path, holds_mem);
+    if (hold_count < MAX_HOLDS && holds_mem[hold_count] !== '1) fail_now("holds.mem is longer than count.mem says");
     for (h = 0; h < hold_count; h++) begin
-      if ($isunknown(holds_mem[h])) fail_now($sformatf("holds.mem line %0d is missing", h));
+      if (holds_mem[h] === '1) fail_now($sformatf("holds.mem line %0d is missing", h));
       hold_entry[h] = int'(holds_mem[h][31:0]);
       hold_stall_from[h] = holds_mem[h][63:32] == 32'hFFFF_FFFF ? -1 : int'(holds_mem[h][63:32]);
       if (hold_entry[h] >= slot_count || hold_stall_from[h] >= hold_entry[h]) fail_now($sformatf("holds.mem line %0d names slot entries %0d and %0d", h, hold_stall_from[h], hold_entry[h]));
@@ -978,8 +980,8 @@ module jungfrau_ce_tb;
     if (cleared_window && captured_est_tvalid) report_error($sformatf("est_tvalid high at cycle %0d after the core reset acted", cycle));
     if (captured_scan_out !== '0) report_error($sformatf("scan_out %h at cycle %0d in functional mode", captured_scan_out, cycle));
     if (captured_fft_tready) last_fft_ready_cycle = cycle;
-    track_holds();
     if (captured_desc_ready) last_desc_ready_cycle = cycle;
+    track_holds();
 
     // Check that a beat not taken stays on the port
     if (hold_pending && core_low_run == 0 && core_since_acting > 4) begin
@@ -2087,8 +2089,8 @@ module jungfrau_ce_tb;
     end
   endtask
 
-  // Sweep the mark over 4 to 40 cycles after the write and the reset over 0 to 10 after the mark; the
-  // descriptor's delay steps through 0 to 12 with them, so every delay meets every mark and reset offset.
+  // Sweep the mark over 4 to 40 cycles after the write and the reset over 0 to 10 cycles after the mark.
+  // The descriptor's delay of 0 to 12 cycles steps with both, so that each reset offset meets every delay.
   task automatic status_after_core_reset_sweep();
     int trials;
     int failures;
