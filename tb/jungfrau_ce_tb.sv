@@ -13,6 +13,7 @@ module jungfrau_ce_tb;
   localparam int MAX_UNITS = 1 << 14;
   localparam int UNIT_KEYS = 1 << 13;
   localparam int MAX_PRINTED_ERRORS = 25;
+  localparam int MAX_HOLDS = 16;
 
   // Stream format
   localparam int UNIT_BEATS = 216;
@@ -21,6 +22,11 @@ module jungfrau_ce_tb;
   localparam int RANDOM_SYMBOL_BEATS = 20;
   localparam int RANDOM_SLOT_BEATS = 240;
   localparam int QUEUE_DEPTH = 16;
+
+  // Specified minimum reset lengths
+  // rst_n's minimum of 6 apb_clk cycles is held as 60 clk cycles, its length at the specified clocks.
+  localparam int CORE_RESET_CYCLES = 60;
+  localparam int APB_RESET_CYCLES = 4;
 
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -39,6 +45,12 @@ module jungfrau_ce_tb;
   localparam logic [3:0] OP_WRITE = 4'd0;
   localparam logic [3:0] OP_READ = 4'd1;
   localparam logic [3:0] OP_WAIT_IRQ = 4'd2;
+  localparam logic [3:0] OP_APB_RESET = 4'd3;
+
+  // Held slot marks: the stall that shows a wait, the release of est_tready, and the bound on progress
+  localparam int HELD_SETTLE_CYCLES = 300;
+  localparam int HELD_RELEASE_CYCLES = 50;
+  localparam int HELD_DEADLINE_CYCLES = 30000;
 
   // Run settings
   string test_name = "";
@@ -121,6 +133,18 @@ module jungfrau_ce_tb;
   int slot_seen_optional [MAX_SLOTS];
   int slot_dmrs_cycle [MAX_SLOTS];
   int slot_done_cycle [MAX_SLOTS];
+  int slot_mark_cycle [MAX_SLOTS];
+
+  // Held slot marks
+  int hold_count = 0;
+  int hold_entry [MAX_HOLDS];
+  int hold_stall_from [MAX_HOLDS];
+  int hold_low_run [MAX_HOLDS];
+  int hold_apb_left [MAX_HOLDS];
+  int hold_offers_left [MAX_HOLDS];
+  int hold_release_cycle [MAX_HOLDS];
+  bit hold_settled [MAX_HOLDS];
+  bit holds_loaded = 1'b0;
 
   // Expected work units
   int unit_count = 0;
@@ -222,7 +246,12 @@ module jungfrau_ce_tb;
   int unsigned apb_random = 32'h0BAD_5EED;
   int stall_left = 0;
 
+  // make offset-loop builds other lane counts; sign-off's bench takes the design as it stands
+`ifdef BENCH_LANES
+  jungfrau_ce #(.LANES(`BENCH_LANES)) dut (
+`else
   jungfrau_ce dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .apb_clk(apb_clk),
@@ -405,9 +434,11 @@ module jungfrau_ce_tb;
   // Stop the run at once
   task automatic fail_now(input string message);
     report_error(message);
+    if (error_count > MAX_PRINTED_ERRORS) $display("%t ERROR %s", $realtime, message);
     print_missing_units(5);
     print_summary();
-    $display("BENCH FAIL: %s", first_error);
+    if (error_count > 1) $display("BENCH FAIL: %s; stopped on: %s", first_error, message);
+    else $display("BENCH FAIL: %s", first_error);
     verdict_given = 1'b1;
     $finish;
   endtask
@@ -523,6 +554,52 @@ module jungfrau_ce_tb;
     return "";
   endfunction
 
+  // Read holds.mem: per line, the slot entry from whose first beat est_tready is held low (all ones
+  // for none) and the slot entry whose mark must wait
+  task automatic load_holds();
+    logic [63:0] holds_mem [MAX_HOLDS];
+    string path;
+    int h;
+    path = {case_folder, "/holds.mem"};
+    if (!file_exists(path)) fail_now($sformatf("%s is missing", path));
+    for (int i = 0; i < MAX_HOLDS; i++) holds_mem[i] = '1;
+    $readmemh(path, holds_mem);
+    if (hold_count < MAX_HOLDS && holds_mem[hold_count] !== '1) fail_now("holds.mem is longer than count.mem says");
+    for (h = 0; h < hold_count; h++) begin
+      if (holds_mem[h] === '1) fail_now($sformatf("holds.mem line %0d is missing", h));
+      hold_entry[h] = int'(holds_mem[h][31:0]);
+      hold_stall_from[h] = holds_mem[h][63:32] == 32'hFFFF_FFFF ? -1 : int'(holds_mem[h][63:32]);
+      if (hold_entry[h] >= slot_count || hold_stall_from[h] >= hold_entry[h]) fail_now($sformatf("holds.mem line %0d names slot entries %0d and %0d", h, hold_stall_from[h], hold_entry[h]));
+      hold_low_run[h] = 0;
+      hold_apb_left[h] = 0;
+      hold_offers_left[h] = 0;
+      hold_release_cycle[h] = -1;
+      hold_settled[h] = 1'b0;
+    end
+    for (int op = 0; op < apb_count; op++) begin
+      h = hold_of_due(int'(apb_mem[op][95:64]));
+      if (h >= 0) hold_apb_left[h]++;
+    end
+    for (int descriptor = 0; descriptor < desc_count; descriptor++) begin
+      h = hold_of_due(int'(desc_mem[descriptor][95:64]));
+      if (h >= 0) hold_offers_left[h]++;
+    end
+    for (h = 0; h < hold_count; h++) begin
+      note($sformatf("plan: slot %0d's mark must wait for a half; %0d APB steps, then %0d descriptors, are made while it waits%s",
+                     slot_number[hold_entry[h]], hold_apb_left[h], hold_offers_left[h],
+                     hold_stall_from[h] < 0 ? "" : $sformatf(", with est_tready low from the first beat of slot %0d until they are taken", slot_number[hold_stall_from[h]])));
+    end
+    holds_loaded = 1'b1;
+  endtask
+
+  // Find the held mark whose wait an offer or step due at this count belongs to
+  function automatic int hold_of_due(input int due);
+    for (int h = 0; h < hold_count; h++) begin
+      if (due == slot_first_beat[hold_entry[h]] + 1) return h;
+    end
+    return -1;
+  endfunction
+
   task automatic load_vectors();
     string path;
     string problem;
@@ -575,7 +652,7 @@ module jungfrau_ce_tb;
       if (!file_exists(path)) fail_now($sformatf("%s is missing", path));
       $readmemh(path, apb_mem);
       for (int i = 0; i < apb_count; i++) begin
-        if (apb_mem[i][15:1] !== '0 || apb_mem[i][63:60] > OP_WAIT_IRQ) fail_now($sformatf("apb.mem line %0d is not an operation: %h", i, apb_mem[i]));
+        if (apb_mem[i][15:1] !== '0 || apb_mem[i][63:60] > OP_APB_RESET) fail_now($sformatf("apb.mem line %0d is not an operation: %h", i, apb_mem[i]));
       end
       if (apb_count < MAX_APB_OPS && apb_mem[apb_count] !== '1) fail_now("apb.mem is longer than count.mem says");
     end
@@ -606,6 +683,7 @@ module jungfrau_ce_tb;
       slot_seen_optional[entry] = 0;
       slot_dmrs_cycle[entry] = -1;
       slot_done_cycle[entry] = -1;
+      slot_mark_cycle[entry] = -1;
       if (int'(fft_mem[slot_first_beat[entry]][264:261]) != slot_number[entry]) fail_now($sformatf("slots.mem line %0d names slot %0d, its mark in fft.mem slot %0d", entry, slot_number[entry], fft_mem[slot_first_beat[entry]][264:261]));
       if (slot_last_dmrs[entry] < slot_first_beat[entry] || slot_last_dmrs[entry] >= fft_count || (entry + 1 < slot_count && slot_last_dmrs[entry] >= slot_first_beat[entry + 1])) fail_now($sformatf("slots.mem line %0d: last DMRS beat %0d lies outside its slot", entry, slot_last_dmrs[entry]));
       if ((run_core_reset || run_apb_reset || run_both_resets) && seen_numbers[slot_number[entry]]) fail_now($sformatf("slot number %0d repeats in a reset run", slot_number[entry]));
@@ -633,6 +711,11 @@ module jungfrau_ce_tb;
         after_count++;
       end
     end
+
+    // Read the held slot marks and count what waits on each
+    hold_count = count_mem[5] === '1 ? 0 : int'(count_mem[5]);
+    if (hold_count < 0 || hold_count > MAX_HOLDS) fail_now($sformatf("holds.mem count %0d out of range", hold_count));
+    if (hold_count > 0) load_holds();
 
     // Build the work units
     for (int key = 0; key < UNIT_KEYS; key++) begin
@@ -744,7 +827,7 @@ module jungfrau_ce_tb;
     for (int op = 0; op < apb_count; op++) begin
       if (apb_is_end_op(op) && apb_mem[op][63:60] == OP_READ && apb_mem[op][59:50] == ADDRESS_STATUS[11:2]) final_status_scripted = 1'b1;
     end
-    watchdog_cycles = 200000 + 3 * (fft_count + int'(idle_total)) + (run_backpressure ? 8 : 3) * expect_count + (run_both_resets ? 250000 : 0);
+    watchdog_cycles = 200000 + 3 * (fft_count + int'(idle_total)) + (run_backpressure ? 8 : 3) * expect_count + (run_both_resets ? 250000 : 0) + (run_core_reset ? 600000 : 0);
     note($sformatf("plan: %0d beats required, watchdog at %0d cycles", must_total, watchdog_cycles));
   endtask
 
@@ -898,6 +981,7 @@ module jungfrau_ce_tb;
     if (captured_scan_out !== '0) report_error($sformatf("scan_out %h at cycle %0d in functional mode", captured_scan_out, cycle));
     if (captured_fft_tready) last_fft_ready_cycle = cycle;
     if (captured_desc_ready) last_desc_ready_cycle = cycle;
+    track_holds();
 
     // Check that a beat not taken stays on the port
     if (hold_pending && core_low_run == 0 && core_since_acting > 4) begin
@@ -999,8 +1083,15 @@ module jungfrau_ce_tb;
     if (run_core_reset && !core_cut_done && (core_cut_armed || beat >= core_cut_latest)) return 1'b1;
     if (apb_next_op >= apb_count) return 1'b0;
     line = apb_mem[apb_next_op];
-    if (apb_is_end_op(apb_next_op) || line[63:60] == OP_WAIT_IRQ) return 1'b0;
+    if (apb_is_end_op(apb_next_op) || line[63:60] == OP_WAIT_IRQ || hold_of_due(int'(line[95:64])) >= 0) return 1'b0;
     return int'(line[95:64]) <= beat;
+  endfunction
+
+  // Release an offer of a held mark's wait once the wait shows and the wait's APB steps are done
+  function automatic bit descriptor_released(input int descriptor);
+    int h;
+    h = hold_of_due(int'(desc_mem[descriptor][95:64]));
+    return h < 0 || (hold_settled[h] && hold_apb_left[h] == 0);
   endfunction
 
   function automatic int descriptor_due(input int descriptor);
@@ -1021,18 +1112,58 @@ module jungfrau_ce_tb;
     last_progress_cycle = cycle;
     for (int entry = 0; entry < slot_count; entry++) begin
       if (slot_first_beat[entry] == beat) note($sformatf("slot %0d: first beat (FFT beat %0d) taken at cycle %0d", slot_number[entry], beat, cycle));
+      if (slot_first_beat[entry] == beat) slot_mark_cycle[entry] = cycle;
       if (slot_last_dmrs[entry] == beat) slot_dmrs_cycle[entry] = cycle;
       if (slot_last_dmrs[entry] == beat && entry == 0) taken_at_first_handoff = descriptors_taken;
     end
   endfunction
 
+  function automatic int slot_of_beat(input int beat);
+    int found;
+    found = 0;
+    for (int entry = 0; entry < slot_count; entry++) begin
+      if (slot_first_beat[entry] <= beat) found = entry;
+    end
+    return found;
+  endfunction
+
+  // Count an offer of a held mark's wait, the last of which lets est_tready go high again
+  function automatic void held_offer_taken(input int descriptor, input int cycle);
+    int h;
+    h = hold_of_due(int'(desc_mem[descriptor][95:64]));
+    if (h < 0) return;
+    hold_offers_left[h]--;
+    if (hold_offers_left[h] == 0) note($sformatf("slot %0d: the descriptors offered while its mark waits are taken at cycle %0d", slot_number[hold_entry[h]], cycle));
+  endfunction
+
+  // Watch each held mark: the FFT stream must stall behind it before its wait's steps and offers
+  function automatic void track_holds();
+    int entry;
+    for (int h = 0; h < hold_count; h++) begin
+      entry = hold_entry[h];
+      if (hold_settled[h] || slot_mark_cycle[entry] < 0) continue;
+      if (file_beats_taken >= slot_first_beat[entry] + 3) begin
+        report_error($sformatf("slot %0d: its third beat was taken before fft_tready had been low for %0d cycles, so its mark did not wait for a half as the case needs",
+                               slot_number[entry], HELD_SETTLE_CYCLES));
+        hold_settled[h] = 1'b1;
+      end else begin
+        if (!captured_fft_tready) hold_low_run[h]++;
+        else hold_low_run[h] = 0;
+        if (hold_low_run[h] >= HELD_SETTLE_CYCLES) begin
+          hold_settled[h] = 1'b1;
+          note($sformatf("slot %0d: its mark waits for a half, fft_tready low for %0d cycles after the mark at cycle %0d", slot_number[entry], HELD_SETTLE_CYCLES, slot_mark_cycle[entry]));
+        end
+      end
+    end
+  endfunction
+
   // Pulse rst_n alone for its minimum length, then offer a beat and a descriptor at once
   task automatic core_cut(input int beat, input logic [63:0] stale_descriptor);
-    note($sformatf("core reset: rst_n low for 4 clk cycles at phase %.2f, before FFT beat %0d of slot %0d, estimates %s",
-                   core_reset_phase, beat, slot_number[core_cut_slot], captured_est_tvalid ? "flowing" : "idle"));
+    note($sformatf("core reset: rst_n low for %0d clk cycles at phase %.2f, before FFT beat %0d of slot %0d, estimates %s",
+                   CORE_RESET_CYCLES, core_reset_phase, beat, slot_number[core_cut_slot], captured_est_tvalid ? "flowing" : "idle"));
     #(clk_period * (core_reset_phase - 0.1));
     rst_n = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
     #(clk_period * core_reset_phase);
     rst_n = 1'b1;
     optional_allowed = 1'b0;
@@ -1056,6 +1187,8 @@ module jungfrau_ce_tb;
     bit ready_fft;
     bit ready_desc;
     logic [63:0] stale_descriptor;
+    int stalled_cycles;
+    stalled_cycles = 0;
     next_beat = 0;
     offered_beat = -1;
     next_descriptor = 0;
@@ -1092,8 +1225,13 @@ module jungfrau_ce_tb;
           descriptors_taken++;
           last_descriptor = desc_data;
           last_descriptor_valid = 1'b1;
+          held_offer_taken(next_descriptor - 1, cycle);
         end
       end
+      if (fft_offering && !ready_fft && offered_beat >= 0) stalled_cycles++;
+      else stalled_cycles = 0;
+      if (hold_count > 0 && stalled_cycles > HELD_DEADLINE_CYCLES) fail_now($sformatf("FFT input stopped: FFT beat %0d of slot %0d offered for %0d cycles with fft_tready low",
+                                                                                     offered_beat, slot_number[slot_of_beat(offered_beat)], stalled_cycles));
       #(clk_period * 0.1);
       if (!fft_offering) fft_tvalid = 1'b0;
       if (!desc_offering) desc_valid = 1'b0;
@@ -1138,7 +1276,7 @@ module jungfrau_ce_tb;
 
         // Offer the next descriptor
         if (!desc_offering && next_descriptor < desc_count && file_beats_taken >= descriptor_due(next_descriptor) &&
-            !(run_core_reset && !core_cut_done && (core_cut_armed || file_beats_taken >= core_cut_latest))) begin
+            descriptor_released(next_descriptor) && !(run_core_reset && !core_cut_done && (core_cut_armed || file_beats_taken >= core_cut_latest))) begin
           desc_data = desc_mem[next_descriptor][63:0];
           desc_valid = 1'b1;
           desc_offering = 1'b1;
@@ -1232,7 +1370,7 @@ module jungfrau_ce_tb;
         fft_offering = 1'b0;
         desc_offering = 1'b0;
         sweep_reset_armed = 1'b0;
-        repeat (4) @(posedge clk);
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
         #(clk_period * clk_phase(sweep_reset_time));
         rst_n = 1'b1;
         if (sweep_reset_final) begin
@@ -1414,6 +1552,48 @@ module jungfrau_ce_tb;
     note($sformatf("%s: ID shows %0d lanes, POOL %h, CFG_STATE configured after %0d polls", what, lanes_reported, POOL_RESET, used));
   endtask
 
+  // Refuse POOL masks of five to twelve symbols, each followed by reads of POOL and CFG_STATE
+  task automatic pool_symbol_count_check();
+    logic [13:0] masks [11];
+    logic [31:0] value;
+    int symbols;
+    note("registers: POOL masks of five to twelve symbols are refused and leave POOL and the core as they were");
+    masks[0] = 14'h003E;
+    masks[1] = 14'h007E;
+    masks[2] = 14'h00FE;
+    masks[3] = 14'h01FE;
+    masks[4] = 14'h03FE;
+    masks[5] = 14'h07FE;
+    masks[6] = 14'h0FFE;
+    masks[7] = 14'h1FFE;
+    masks[8] = 14'h1FF8;
+    masks[9] = 14'h1EDE;
+    masks[10] = 14'h1FFC;
+    for (int index = 0; index < 11; index++) begin
+      value = {14'h0, index % 2 == 0 ? 2'd3 : 2'd2, 2'b00, masks[index]};
+      symbols = $countones(masks[index]);
+      expect_write(ADDRESS_POOL, value, 4'hF, 1'b1, $sformatf("POOL with %0d symbols", symbols));
+      expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, $sformatf("POOL after a refused write of %0d symbols", symbols));
+      expect_read(ADDRESS_CFG_STATE, CFG_CONFIGURED, 1'b0, $sformatf("CFG_STATE after a refused POOL write of %0d symbols, which must not reach the core", symbols));
+    end
+  endtask
+
+  // Read CFG_STATE in the access right after a POOL write, and again until the core has the value
+  task automatic cfg_state_after_pool_write_check(input logic [31:0] value);
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    int used;
+    expect_write(ADDRESS_POOL, value, 4'hF, 1'b0, "POOL write before an immediate CFG_STATE read");
+    apb_access(1'b0, ADDRESS_CFG_STATE, '0, 4'h0, 1'b1, data, error, completed);
+    if (!completed || error || data !== 32'h3) begin
+      report_error($sformatf("CFG_STATE read in the access right after a write of %h to POOL gave %h with pslverr %0b, expected 3 (update pending, core configured)",
+                             value, data, error));
+    end
+    wait_cfg_state(CFG_CONFIGURED, 200, 1'b1, "after the immediate CFG_STATE read", used);
+    note($sformatf("registers: CFG_STATE %h in the access right after a write of %h to POOL, pending cleared after %0d more polls", data, value, used));
+  endtask
+
   // Exercise the register rules before any traffic
   task automatic check_register_rules();
     int used;
@@ -1426,12 +1606,15 @@ module jungfrau_ce_tb;
     expect_write(ADDRESS_POOL, 32'h0003_049E, 4'hF, 1'b1, "POOL with six symbols");
     expect_write(ADDRESS_POOL, 32'h0007_0492, 4'hF, 1'b1, "POOL with a reserved bit");
     expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, "POOL after refused writes");
+    pool_symbol_count_check();
     expect_write(ADDRESS_POOL, 32'h0002_0000, 4'b0100, 1'b0, "POOL byte 2 alone");
     expect_read(ADDRESS_POOL, 32'h0002_0492, 1'b0, "POOL after a byte 2 write");
     expect_write(ADDRESS_POOL, 32'h0000_0093, 4'b0001, 1'b1, "POOL byte 0 setting symbol 0");
     expect_read(ADDRESS_POOL, 32'h0002_0492, 1'b0, "POOL after a refused byte 0 write");
     expect_write(ADDRESS_POOL, POOL_RESET, 4'hF, 1'b0, "POOL back to its reset value");
     wait_cfg_state(CFG_CONFIGURED, 200, 1'b1, "POOL restore", used);
+    cfg_state_after_pool_write_check(POOL_ALTERNATE);
+    cfg_state_after_pool_write_check(POOL_RESET);
     expect_read(12'h007, POOL_RESET, 1'b0, "POOL at byte address 7");
     expect_write(ADDRESS_ID, 32'h0, 4'hF, 1'b1, "write to ID");
     check_id();
@@ -1464,17 +1647,32 @@ module jungfrau_ce_tb;
     logic error;
     int used;
     int waited;
+    int h;
     line = apb_mem[op];
     code = line[63:60];
     address = line[59:48];
     value = line[47:16];
     expected_error = line[0];
+    h = at_end ? -1 : hold_of_due(int'(line[95:64]));
     case (code)
+
+      // A configuration sent while a mark waits must reach the core before that wait's descriptors
       OP_WRITE: begin
         apb_write(address, value, 4'hF, error);
         if (error !== expected_error) report_error($sformatf("apb.mem op %0d: write of %h to %h gave pslverr %0b, expected %0b", op, value, address, error, expected_error));
         note($sformatf("apb.mem op %0d: wrote %h to %h", op, value, address));
-        if (address[11:2] == ADDRESS_POOL[11:2] && !error) wait_cfg_state(CFG_CONFIGURED, 100, 1'b0, $sformatf("apb.mem op %0d", op), used);
+        if (address[11:2] == ADDRESS_POOL[11:2] && !error) wait_cfg_state(CFG_CONFIGURED, 100, h >= 0, $sformatf("apb.mem op %0d", op), used);
+      end
+      OP_APB_RESET: begin
+        #(apb_period * (apb_reset_phase - 0.1));
+        apb_rst_n = 1'b0;
+        irq_enable_shadow = '0;
+        irq_quiet_edges = -4;
+        #(apb_period * APB_RESET_CYCLES);
+        apb_rst_n = 1'b1;
+        note($sformatf("apb.mem op %0d: apb_rst_n low for %0d apb_clk cycles", op, APB_RESET_CYCLES));
+        expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, $sformatf("apb.mem op %0d: POOL after the APB reset", op));
+        wait_cfg_state(CFG_CONFIGURED, 100, h >= 0, $sformatf("apb.mem op %0d", op), used);
       end
       OP_READ: begin
         apb_read(address, data, error);
@@ -1501,6 +1699,7 @@ module jungfrau_ce_tb;
     endcase
     apb_ops_done++;
     last_progress_cycle = cycle_now();
+    if (h >= 0) hold_apb_left[h]--;
   endtask
 
   // Compare the final STATUS, adjusted for what the bench's own resets do
@@ -1517,13 +1716,13 @@ module jungfrau_ce_tb;
     logic error;
     bit completed;
     int waits_after_reset;
-    note($sformatf("APB reset: apb_rst_n low for 4 apb_clk cycles at phase %.2f, after FFT beat %0d, estimates %s",
-                   apb_reset_phase, file_beats_taken, captured_est_tvalid ? "flowing" : "idle"));
+    note($sformatf("APB reset: apb_rst_n low for %0d apb_clk cycles at phase %.2f, after FFT beat %0d, estimates %s",
+                   APB_RESET_CYCLES, apb_reset_phase, file_beats_taken, captured_est_tvalid ? "flowing" : "idle"));
     #(apb_period * (apb_reset_phase - 0.1));
     apb_rst_n = 1'b0;
     irq_enable_shadow = '0;
     irq_quiet_edges = -4;
-    #(apb_period * 4.0);
+    #(apb_period * APB_RESET_CYCLES);
     apb_rst_n = 1'b1;
 
     // Read POOL in the first cycle after the reset
@@ -1573,7 +1772,7 @@ module jungfrau_ce_tb;
           apb_rst_n = 1'b0;
           irq_enable_shadow = '0;
           irq_quiet_edges = -4;
-          #(apb_period * 4.0);
+          #(apb_period * APB_RESET_CYCLES);
           apb_rst_n = 1'b1;
           apb_access(1'b0, ADDRESS_POOL, '0, 4'h0, 1'b1, pool, error, post_completed);
           post_waits = last_access_waits;
@@ -1598,6 +1797,13 @@ module jungfrau_ce_tb;
     expect_read(ADDRESS_POOL, POOL_RESET, 1'b0, "POOL after the sweep");
     wait_cfg_state(CFG_CONFIGURED, 200, 1'b1, "after the sweep", used);
   endtask
+
+  // Release a step of a held mark's wait once the wait shows
+  function automatic bit apb_step_released(input int op);
+    int h;
+    h = hold_of_due(int'(apb_mem[op][95:64]));
+    return h < 0 || hold_settled[h];
+  endfunction
 
   task automatic apb_process();
     int op;
@@ -1624,7 +1830,7 @@ module jungfrau_ce_tb;
       if (run_apb_reset && !apb_cut_done && file_beats_taken >= apb_cut_earliest && (captured_est_tvalid || file_beats_taken >= apb_cut_latest)) begin
         apb_cut();
         apb_cut_done = 1'b1;
-      end else if (op < apb_count && !apb_is_end_op(op) && file_beats_taken >= int'(apb_mem[op][95:64])) begin
+      end else if (op < apb_count && !apb_is_end_op(op) && file_beats_taken >= int'(apb_mem[op][95:64]) && apb_step_released(op)) begin
         apb_execute(op, 1'b0);
         op++;
         apb_next_op = op;
@@ -1761,6 +1967,149 @@ module jungfrau_ce_tb;
     note($sformatf("late event: apb_irq high once for %0d cycles, %0d clears written", longest_run, clears));
   endtask
 
+  // Core reset at its minimum across a status transfer
+
+  // Offer one FFT beat and wait until it is taken; return the cycle that took it
+  task automatic offer_fft_beat(input logic [8:0] user, output int taken_cycle);
+    bit ready;
+    wait_clk_phase(0.1);
+    fft_tdata = '0;
+    fft_tlast = 1'b0;
+    fft_tuser = user;
+    fft_tvalid = 1'b1;
+    forever begin
+      wait_clk_phase(0.9);
+      ready = fft_tready;
+      @(posedge clk);
+      if (ready) break;
+    end
+    taken_cycle = cycle_now();
+    #(clk_period * 0.1);
+    fft_tvalid = 1'b0;
+  endtask
+
+  // Pulse both resets together at their minimum lengths
+  task automatic pulse_both_resets();
+    wait_clk_phase(core_reset_phase);
+    fork
+      begin
+        rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #(clk_period * core_reset_phase);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge apb_clk);
+        #(apb_period * apb_reset_phase);
+        apb_rst_n = 1'b0;
+        irq_enable_shadow = '0;
+        irq_quiet_edges = -4;
+        #(apb_period * APB_RESET_CYCLES);
+        apb_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Wait until desc_ready is high before a clk edge; return that edge's cycle, or -1
+  task automatic wait_desc_ready(input int limit, output int ready_cycle);
+    ready_cycle = -1;
+    for (int waited = 0; waited < limit; waited++) begin
+      wait_clk_phase(0.9);
+      if (desc_ready) begin
+        @(posedge clk);
+        ready_cycle = cycle_now();
+        return;
+      end
+    end
+  endtask
+
+  // One trial: a held slot mark starts a status transfer, the core reset cuts it, a late descriptor follows
+  task automatic status_after_core_reset_trial(input int mark_delay, input int reset_delay, input int descriptor_delay,
+                                               output bit lost);
+    real write_edge;
+    real mark_edge;
+    int taken_cycle;
+    int mark_cycle;
+    int ready_cycle;
+    logic [31:0] data;
+    logic error;
+    lost = 1'b0;
+
+    // Start from both resets with both halves free
+    pulse_both_resets();
+    wait_desc_ready(2000, ready_cycle);
+    if (ready_cycle < 0) begin
+      report_error("status sweep: desc_ready did not rise within 2000 cycles of both resets");
+      return;
+    end
+
+    // Take both halves with the marks of slots 0 and 1
+    offer_fft_beat(9'h100, taken_cycle);
+    offer_fft_beat(9'h110, taken_cycle);
+
+    // Write POOL and take slot 2's mark mark_delay clk edges after the edge that completes the write
+    expect_write(ADDRESS_POOL, POOL_RESET, 4'hF, 1'b0, "status sweep: POOL write");
+    write_edge = $realtime - apb_period * 0.1;
+    mark_edge = clk_first_edge + ($floor((write_edge - clk_first_edge) / clk_period) + real'(mark_delay)) * clk_period;
+    #(mark_edge - clk_period * 0.9 - $realtime);
+    fft_tuser = 9'h120;
+    fft_tvalid = 1'b1;
+    wait_clk_phase(0.9);
+    if (!fft_tready) report_error($sformatf("status sweep: fft_tready low when slot 2's mark was offered %0d clk cycles after the POOL write", mark_delay));
+    @(posedge clk);
+    mark_cycle = cycle_now();
+    #(clk_period * 0.1);
+    fft_tvalid = 1'b0;
+
+    // Cut the status transfer with rst_n at its minimum length
+    repeat (reset_delay) @(posedge clk);
+    wait_clk_phase(core_reset_phase);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(clk_period * core_reset_phase);
+    rst_n = 1'b1;
+
+    // Offer a late descriptor descriptor_delay cycles after desc_ready returns
+    wait_desc_ready(2000, ready_cycle);
+    if (ready_cycle < 0) begin
+      report_error($sformatf("status sweep: desc_ready did not return within 2000 cycles of the core reset (mark %0d clk after the write, reset %0d cycles after the mark)", mark_delay, reset_delay));
+      return;
+    end
+    repeat (descriptor_delay) @(posedge clk);
+    offer_descriptor(64'h0000_0000_0000_0003);
+
+    // Expect DESC_LATE in STATUS 25 apb_clk cycles later
+    repeat (25) @(posedge apb_clk);
+    apb_read(ADDRESS_STATUS, data, error);
+    last_progress_cycle = cycle_now();
+    if (error || data[1] !== 1'b1) begin
+      lost = 1'b1;
+      report_error($sformatf("status sweep: STATUS reads %h 25 apb_clk cycles after a late descriptor, DESC_LATE missing; slot 2's mark %0d clk cycles after the POOL write, rst_n low for %0d cycles from %0d cycles after the mark, descriptor %0d cycles after desc_ready returned",
+                             data, mark_delay, CORE_RESET_CYCLES, reset_delay, descriptor_delay));
+    end
+  endtask
+
+  // Sweep the mark over 4 to 40 cycles after the write and the reset over 0 to 10 cycles after the mark.
+  // The descriptor's delay of 0 to 12 cycles steps with both, so that each reset offset meets every delay.
+  task automatic status_after_core_reset_sweep();
+    int trials;
+    int failures;
+    int start_cycle;
+    bit lost;
+    note($sformatf("status sweep: a core reset of %0d clk cycles after a held slot mark, then a late descriptor whose DESC_LATE must reach STATUS", CORE_RESET_CYCLES));
+    trials = 0;
+    failures = 0;
+    start_cycle = cycle_now();
+    for (int mark_delay = 4; mark_delay <= 40; mark_delay++) begin
+      for (int reset_delay = 0; reset_delay <= 10; reset_delay++) begin
+        status_after_core_reset_trial(mark_delay, reset_delay, (mark_delay + 4 * reset_delay) % 13, lost);
+        trials++;
+        if (lost) failures++;
+      end
+    end
+    note($sformatf("status sweep: DESC_LATE missing in %0d of %0d trials, %0d cycles", failures, trials, cycle_now() - start_cycle));
+  endtask
+
   // Resets in test mode
 
   // In test mode the raw reset inputs act at the next edge, without the synchronizers.
@@ -1844,7 +2193,7 @@ module jungfrau_ce_tb;
     apb_rst_n = 1'b0;
     irq_enable_shadow = '0;
     irq_quiet_edges = -4;
-    #(apb_period * 4.0);
+    #(apb_period * APB_RESET_CYCLES);
     apb_rst_n = 1'b1;
     apb_access(1'b1, ADDRESS_POOL, 32'h0000_0492, 4'hF, 1'b1, unused, error, completed);
     waits = last_access_waits;
@@ -1853,6 +2202,47 @@ module jungfrau_ce_tb;
     expect_read(ADDRESS_IRQ_ENABLE, '0, 1'b0, "IRQ_ENABLE after a refused write in the first access after the APB reset");
     note($sformatf("refused POOL write after the APB reset: %0d wait states, pslverr %0b, POOL unchanged", waits, error));
   endtask
+
+  // Hold est_tready low for each held mark that needs its earlier slots kept, until its wait's offers are taken
+  initial begin
+    wait (holds_loaded);
+    for (int h = 0; h < hold_count; h++) begin
+      if (hold_stall_from[h] < 0) continue;
+      wait (slot_mark_cycle[hold_stall_from[h]] >= 0);
+      @(posedge clk);
+      #(clk_period * 0.25);
+      est_tready = 1'b0;
+      note($sformatf("est_tready held low from the first beat of slot %0d until slot %0d's mark waits and its descriptors are taken",
+                     slot_number[hold_stall_from[h]], slot_number[hold_entry[h]]));
+      wait (hold_settled[h] && hold_offers_left[h] == 0);
+      repeat (HELD_RELEASE_CYCLES) @(posedge clk);
+      #(clk_period * 0.25);
+      est_tready = 1'b1;
+      hold_release_cycle[h] = cycle_now();
+      note($sformatf("est_tready high again at cycle %0d", hold_release_cycle[h]));
+    end
+  end
+
+  // Expect every estimate of a held slot within a bound of its last DMRS beat and of est_tready's release
+  initial begin
+    int entry;
+    int start;
+    wait (holds_loaded);
+    for (int h = 0; h < hold_count; h++) begin
+      entry = hold_entry[h];
+      wait (slot_dmrs_cycle[entry] >= 0 && (hold_stall_from[h] < 0 || hold_release_cycle[h] >= 0));
+      start = slot_dmrs_cycle[entry] > hold_release_cycle[h] ? slot_dmrs_cycle[entry] : hold_release_cycle[h];
+      while (slot_seen_must[entry] < slot_must_beats[entry]) begin
+        @(posedge clk);
+        if (cycle_now() - start > HELD_DEADLINE_CYCLES) begin
+          fail_now($sformatf("slot %0d, whose mark waited for a half: %0d of %0d expected estimate beats seen %0d cycles after its last DMRS beat%s",
+                             slot_number[entry], slot_seen_must[entry], slot_must_beats[entry], HELD_DEADLINE_CYCLES,
+                             hold_stall_from[h] < 0 ? "" : " and est_tready's release"));
+        end
+      end
+      note($sformatf("slot %0d, whose mark waited for a half: all %0d expected estimate beats seen", slot_number[entry], slot_must_beats[entry]));
+    end
+  end
 
   // Watchdog and progress
 
@@ -1887,7 +2277,7 @@ module jungfrau_ce_tb;
     run_apb_config = test_name == "apb_config";
     if (!(run_workload || run_backpressure || run_core_reset || run_apb_reset || run_both_resets || run_apb_config ||
           test_name == "one_tx_eight_sub" || test_name == "pscch_not_first" || test_name == "empty_and_late" ||
-          test_name == "rejected" || test_name == "slot_wait")) begin
+          test_name == "rejected" || test_name == "slot_wait" || test_name == "offset_loop" || test_name == "held_mark")) begin
       fail_now($sformatf("unknown run '%s'", test_name));
     end
     load_vectors();
@@ -1895,7 +2285,7 @@ module jungfrau_ce_tb;
     matching_enabled = !run_both_resets;
 
     // Apply both resets from time zero
-    #(clk_first_edge + clk_period * 15.5);
+    #(clk_first_edge + clk_period * (CORE_RESET_CYCLES - 0.5));
     rst_n = 1'b1;
     wait (apb_checks_enabled);
     @(posedge apb_clk);
@@ -1952,6 +2342,7 @@ module jungfrau_ce_tb;
       else note($sformatf("descriptor queue: %0d of %0d waiting descriptors taken before the handoff of slot %0d", taken_at_first_handoff, queue_waiting, slot_number[0]));
     end
     if (run_core_reset) core_hold_check();
+    if (run_core_reset) status_after_core_reset_sweep();
     if (run_apb_config) late_event_check();
     if (run_apb_reset) test_mode_reset_check();
     if (run_apb_reset) refused_write_after_reset_check();
