@@ -98,8 +98,9 @@ while the core holds a valid configuration. Outside a core reset, the core holds
 ``STATUS`` bits are set by events in the core and cleared by writing 1. An event that arrives in the cycle
 of its clearing write leaves the bit set. Bits of ``STATUS`` and ``IRQ_ENABLE`` above bit 3 read 0 and
 ignore writes. An event reaches ``STATUS`` within 16 ``apb_clk`` cycles of its cause: a descriptor's
-transfer, or its reaching the head of the queue where others wait before it, and for ``SLOT_DONE`` the
-later of the slot's closing descriptor and its last unit leaving the lanes.
+transfer, or its reaching the head of the queue where others wait before it, for ``SLOT_WAIT`` the slot
+mark, and for ``SLOT_DONE`` the later of the slot's closing descriptor and its last unit leaving the
+lanes.
 ``apb_irq`` is registered and follows ``STATUS`` and ``IRQ_ENABLE`` one cycle later.
 
 Where requests meet

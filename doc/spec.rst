@@ -396,8 +396,8 @@ left reset, so no port takes a transfer on the edge where its logic is reset.
 reset           minimum length   effect
 =============== ================ ==================================================================
 ``rst_n``       6 ``apb_clk``    Queue, scheduler, lanes, angle unit and output are cleared and both
-                cycles (60       halves are free. ``est_tvalid`` falls. The extractor discards beats
-                ``clk`` cycles)  until the next slot mark. Descriptors of a slot that started before
+                cycles           halves are free. ``est_tvalid`` falls. The extractor discards beats
+                                 until the next slot mark. Descriptors of a slot that started before
                                  the reset are late. Events that the core has not yet passed to
                                  ``STATUS`` are lost. The core shadow is invalid, and ``fft_tready``
                                  and ``desc_ready`` stay low until the APB side has sent the whole
@@ -411,12 +411,12 @@ reset           minimum length   effect
 =============== ================ ==================================================================
 
 The minimum of ``apb_rst_n`` covers the three-flop synchronizer and one cycle of synchronous reset. That of
-``rst_n`` also covers the status handshake, whose APB side is not reset with the core. A status request
-that a core reset cuts can still be answered by the APB side up to four ``apb_clk`` cycles later, and a
-transfer that the core started before that answer had crossed back would take it as its own and lose its
-events. The crossings recover from a reset of either side that meets its minimum at any cycle of a
-transfer, because each side acts on the levels of the other's request and acknowledge, not on their
-edges.
+``rst_n``, 60 ``clk`` cycles at the specified clocks, also covers the status handshake, whose APB side is
+not reset with the core. A status request that a core reset cuts can still be answered by the APB side up
+to four ``apb_clk`` cycles later, and a transfer that the core started before that answer had crossed
+back would take it as its own and lose its events. The crossings recover from a reset of either side that
+meets its minimum at any cycle of a transfer, because each side acts on the levels of the other's request
+and acknowledge, not on their edges.
 
 In test mode (``scan_mode`` high) each reset input acts at the next edge of its clock, without the
 synchronizer, and has the effects in the table for as long as it is low.

@@ -8,100 +8,31 @@ ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 
 
 ![Final placement of Run 14, the release run, by unit](runs/r14_layout_units.png)
 
-The block is **signed off**. Release 1.0.1 is the current release (tag `v1.0.1`): its layout and its
-sign-off are release 1.0's, and it adds power and static IR at SS, TT and FF, the worst paths of the
-final database with what limits the period, and the tool's release bars read on that database
-(`doc/release.rst`).
+Release 1.0.1 (tag `v1.0.1`) is the current release and the last layout signed off. Release 1.0's
+release run (Run 14), a whole `make signoff` from an empty build folder on a clean clone of commit
+156405d, gave SIGNOFF PASS at `jungfrau_ce` in both modes, and every one of the project's own checks
+passed on the same database (`runs/r14_release.rst`). Release 1.0.1 adds power and static IR at SS,
+TT and FF, the worst paths and the tool's release bars, all read on that database (Run 15,
+`doc/release.rst`). Its margins are thin: +5.1 ps of setup at SS, +5.2 ps of hold at FF and data
+slew 318.3 ps against 320 ps. The table below gives its figures, and the picture is its final
+placement, its 147,107 logic cells coloured by unit.
 
-Release 1.0's release run (Run 14), a whole `make signoff` from an empty build folder on a clean
-clone of commit 156405d, gave SIGNOFF PASS at `jungfrau_ce` in both modes (27 checks pass; lock,
-frozen, antenna, rebuilt, levels, faults and record have nothing to judge), and every one of the
-project's own checks passes on the same database (`runs/r14_release.rst`). Every figure of that run
-equals those of the closure work: Run 11's through detailed routing, from the global router's wire
-to the router's violation count at each iteration, and Run 13's from the ECO to the sign-off report
-(`runs/r13_register_skew.rst`). Run 13 resumed from the saved databases of Run 11, one pass from the
-floorplan with a fix for each of Run 10's misses at its cause: the power grid and its feed points,
-the clock tree's leaf clusters and branch balancing, the repair margins of each stage, and an ECO
-stage that reads the routed parasitics and constraints as sign-off does (`runs/r11_closure_pass.rst`);
-it added the ECO's register-skew step, which took the register skew at SS from 100.5 ps to 88.2 ps
-against the project's 100 ps target. The margins are thin: +5.1 ps of setup at SS, +5.2 ps of hold
-at FF, and data slew 318.3 ps against 320 ps at SS.
+**Main is not signed off.** Its RTL mends six defects that releases 1.0 and 1.0.1 show at the ports:
+descriptors and configuration of a slot whose mark waits for a half, a `POOL` mask of 10 to 12
+symbols that is taken, `CFG_STATE[0]` read right after a write, and the offset loop at five and six
+lanes; and the specification now asks a core reset of at least 6 `apb_clk` cycles, which the status
+handshake needs (`doc/release.rst`, Known defects). Each mend has a bench test that fails on the
+released RTL. The mended RTL is laid out again from synthesis in Run 20 (`runs/r20_mended_rtl.rst`),
+with the flow's current settings. Until a whole run of it gives SIGNOFF PASS, the hand-off is
+release 1.0.1's, with those defects.
 
-Run 15 read the same database for release 1.0.1 and changed nothing in it
-(`runs/r15_corner_power.rst`, `runs/r15_worst_paths.rst`). Sign-off's own `power` and `ir` checks ran at
-SS and FF through two configurations that include the main one and move only the power corner
-(`jungfrau_ce-SS`, `jungfrau_ce-FF`): every rail is within 3% at every corner, the worst being VDD
-at SS, 2.10% of 0.63 V. From a clean clone beside the locked files, `signoff run --release` on the
-release database gave SIGNOFF PASS under the release bars (29 checks pass, nothing open), with the
-lock check's 3 of 3 and every figure equal to Run 14's (`runs/r15_corner_power.rst`, Release check). The picture is the release run's final placement, its 147,107 logic cells coloured
-by unit (the two scripts of `make image`, run by hand on its `6_final.odb`).
-
-Work towards release 1.1, the power and area recovery, is under way; release 1.0.1 stays the
-current release. Run 16 (`runs/r16_power_measure.rst`) measured where release 1.0's power goes (the
-clock network takes 11.96 of the logic's 31.70 mW at TT, nearly all in BUFx24 cells; 85% of the
-12,436 hold buffers serve scan links between clock branches) and tried the first changes at the
-tree stage and in the ECO. Since 838c8b9 the flow builds with them by default: clock buffers named
-by level (`CLOCK_TREE_SIZING=1`), the scan chains ordered again by the tree's branches
-(`SCAN_RESTITCH=1`), and a leakage recovery that moves cells with slack, flip-flops included, to
-slower Vt flavours in the ECO's swap step (`ECO_VT_RECOVERY=1`, `ECO_VT_RECOVERY_REGISTERS=1`);
-since 788d1ab the tree stage also sizes the buffers that the builder still left at BUFx24
-(`CLOCK_BUFFER_SIZING=1`). Each switch at 0 leaves its part out; none of them rebuilds release 1.0,
-which is rebuilt from its own commit (`doc/release.rst`).
-
-Run 17 (`runs/r17_release_candidate.rst`), the first whole run with the switches, routed with 2,395
-hold buffers in place of 12,436 and 0 routing violations, but its routed database misses two of
-release 1.0's margins before sign-off: register skew at SS came to 118.6 ps (109.3 ps after the
-ECO's skew swaps, against 100 ps), and setup read -24.2 ps before the ECO, on a path captured by an
-early register. Measured later with `make clock-arrivals` (Run 18's record), routing moved whole
-clock branches against each other by up to 33 ps on their means (bank 6's read gate 44.2 ps
-earlier than estimated, the crossbar 11.6 ps), while the leaf stages moved by under 10 ps; the
-record's first reading, the leaf wires, is corrected there. The scan links ordered after the tree also reached
-515 ps of slew, which 9a07a0d repairs at the tree stage. The run was stopped in the ECO's repair
-step, before sign-off. Sign-off's power check on its routed database after the ECO's Vt swaps
-gave the logic 26.32 mW at TT on the locked workload (release 1.0: 31.7 mW; the clock network 8.01
-mW against 11.96), the logic's leakage at SS 0.91 mW (2.20 mW), and the database holds 2,395 hold
-buffers: the power, leakage and hold-cell targets of release 1.1 would be met, but the margins are
-not, so that database is no release.
-
-Since eaf5020 the ECO's swap step mends the skew and setup on the routed database with Vt swaps of
-clock cells that a whole branch shares, under the slack, hold, slew and SRAM-lead guard. On Run 17's
-routed database, with the leakage recovery first, it left the register skew at 89.5 ps at SS and
-71.8 ps at FF (clock-tree report), setup at +5.3 ps and hold at +5.1 ps with no endpoint under the
-ECO's 5 ps margins, and each SRAM at least 59.0 ps ahead of its bank at FF.
-
-Run 18 (`runs/r18_release_candidate.rst`), the second whole run with the switches and the first
-with the sized tree and this ECO, routed with 1,446 hold buffers inserted and 0 routing
-violations; detailed routing's peak memory was 47.48 GB against release 1.0's 47.77 GB. Its ECO
-swap step kept 164,165 recovery swaps (the slow corner's leakage 2.800 to 1.830 mW by its own
-estimate, the SRAMs' 1.03 mW included), brought the register skew to 95.1 ps on its late-arrival
-measure and left setup at +5.0 ps and hold at +5.2 ps with no endpoint under its margins. Three pins
-of one scan link, from bank 4's registers to bank 0's, stay over their 320 ps slew limit. On that
-swapped database the clock-tree report passed at SS and FF (register skew 90.7 and 59.6 ps, each
-SRAM at least 57.9 ps ahead of its bank at FF), and sign-off's power check at TT gave the logic
-25.45 mW on the locked workload (the clock network 7.27 mW) and at SS the logic's leakage 0.854
-mW (release 1.0.1: 2.20 mW), with 1,446 hold buffers in the netlist. Run 18's sign-off, as far as
-it had gone when this was written, fails electrical on that link's three pins (361.9 ps at SS
-against 320 ps) and passes slack in both modes at every corner (setup +5.0 ps at SS, hold +10.8 ps
-at FF), power and IR at TT among the rest. f40c6f5 buffers that link at the tree stage, with a 20%
-slew margin on the repair of the links ordered again.
-
-Run 19 (`runs/r19_release.rst`) is release 1.1's release run: a whole `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from an empty build folder on a clean clone beside the locked files, started
-at 08:37 on 2026-12-27 at dbceb2e (f40c6f5's tree stage). Its tree stage buffered the links ordered
-again with 133 buffers on 55 nets, and it routed with 1,454 hold buffers and 0 violations in 3 h
-3 min, at a peak of 48,049,964 kB (release 1.0: 47,766,592 kB): fewer cells did not lower the
-router's memory. The ECO stage stopped once on its own check of the clock arrivals, which bounded
-every move of the latest register's arrival (0.533 ps earlier, against 0.5 ps); 11c9957 bounds
-only the moves that cost register skew or SRAM lead (design review P3), and the run went on from the
-ECO stage at that commit. Its swap step kept 163,704 recovery swaps (the slow corner's leakage 2.800
-to 1.830 mW by its own estimate, the SRAMs' 1.03 mW included), brought the register skew from 98.8
-to 93.7 ps with one clock cell and left setup at +5.7 ps and hold at +5.1 ps with no endpoint under
-its margins, but eight loads of one lane-scheduler net stay over the 320 ps slew limit at FF, whose
-Liberty gives the loads more input capacitance than SS, and their driver is already SLVT. Sign-off,
-as far as it had gone when this was written, passes slack in both modes at every corner (36 of 36),
-power, lvs, gatesim and 14 more checks, and fails electrical on those eight pins (321.8 ps at FF).
-The loads' slower flavours, which have less input capacitance, or a buffer on the far loads are the
-fix, from the ECO stage. Release 1.1 is not cut, and release 1.0.1 stays the current release.
+Work towards release 1.1, a power and area recovery, stopped where Run 19 left it
+(`runs/r19_release.rst`). With the clock tree sized by level, the scan chains ordered again by the
+tree's branches and a leakage recovery in the ECO, that run routed with 1,454 hold buffers (release
+1.0: 12,436), and its sign-off passed slack in both modes at every corner but failed electrical on
+eight loads of one net at FF (321.8 ps against 320 ps). Runs 16 to 18 measured and tried each
+change (`runs/index.rst`). Those settings are the flow's defaults since 838c8b9 and 788d1ab, and
+Run 20 uses them, with a slew margin of 10% at global route for that miss (fb08602).
 
 ## RTL freeze
 
@@ -113,7 +44,8 @@ routing (Run 09). The outline that the 46% utilization gives is fixed for the re
 The sign-off checks of the RTL's side pass on the final netlist in the whole runs of Runs 09 and 10:
 size, structure (with the twelve `apb_prdata` bits that no register has listed as constant outputs),
 equiv (6 of 6), crossings (9 of 9), gatesim (22 of 22), rtl (7 of 7), bench (15 of 15), coverage and
-mutants. No run so far calls for an RTL change: every miss is in the layout. The size, three times
+mutants. After the freeze the RTL changed once, for the six mends above (01d0717, 9ec3eda and
+2a5d765), which need a new layout from synthesis on the same outline (Run 20). The size, three times
 the plan's 50,000 cells, is what the block costs in routing time: detailed routing alone takes most
 of a working session.
 
@@ -163,6 +95,7 @@ of a working session.
 | `python3 scripts/pin_table.py build/jungfrau_ce/views/jungfrau_ce.lef doc/integration.rst` | regenerates the pin table of the integration notes from the abstract |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
+| `make offset-loop` | the bench's `offset_loop` run, built with Verilator at each accepted lane count (3 to 6); the angle unit's assertion fails a lone transmitter's offset loop over 20 cycles. `make ci` runs it |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
 `make ci` from an empty build folder, on a clean clone of commit b254fe1 with an empty `HOME`, took 28
