@@ -88,8 +88,9 @@ module reset_xcheck_tb;
 
   initial begin
     // Hold both resets for their minimum length with both clocks running
+    // The first apb_clk edge comes at 5 ns, so seven edges give rst_n its 60 ns.
     $display("reset_xcheck: resets asserted");
-    repeat (4) @(posedge apb_clk);
+    repeat (7) @(posedge apb_clk);
     #0.2 rst_n = 1'b1;
     apb_rst_n = 1'b1;
     $display("reset_xcheck: resets released at %0t", $time);
