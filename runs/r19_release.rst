@@ -229,3 +229,11 @@ What is open
 - Release 1.1 itself: ``signoff run --release``, the before-and-after table against release 1.0
   (``make release-compare``), the views, the integration notes, the release notes and the design
   review's rows P1, P3 and P5 come with a database that signs off.
+
+Where the run ended
+-------------------
+
+The machine that held Run 19's build folder was replaced before the next working session, and the
+folder went with it, so the run did not go on from the ECO stage and its sign-off never finished.
+The release 1.1 work stopped there. For the eight slew pins, the next run (Run 20, from synthesis)
+repairs slew at global route to 10% under each limit (fb08602) instead of the ECO-stage levers above.
