@@ -61,9 +61,9 @@ of a working session.
 | global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers (Run 11 the same). The final database holds 12,436 hold buffers: 10,800 from the tree stage, whose log line gives only its last pass's 957, and these 1,636 (counted in Run 15; records up to Run 14 gave 2,593) | Run 14 (release), 156405d; count Run 15 |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
-| slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes | bench, c012b4d |
-| function | bit-exact to the reference model | 11 of 11 bench runs pass | bench, c012b4d |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; second draw (`--seed 2`) 29 of 30 and 16 of 20; two survivors proved equivalent (`make proofs`) | Run 12, 0c52426 |
+| slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends) | bench, c012b4d and 322d6f1 |
+| function | bit-exact to the reference model | 12 of 12 bench runs pass on main's mended RTL (16 of 16 items), and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | bench, 322d6f1 (CI rehearsal); c012b4d |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20 | 322d6f1 (CI rehearsal); Run 12, 0c52426 |
 | coverage | 90% of lines and branches | 100% and 100% | Run 02, 9918150 |
 | size | about 50,000 placed cells | 130,696 placed cells with `LANES` = 3 | Run 06, 8f19afb |
 | outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.4% | Run 06, 8f19afb |
@@ -80,7 +80,7 @@ of a working session.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, then the constraint and floorplan checks and `signoff run --early` side by side |
+| `make ci` | the test command: the bench, coverage, mutants, proofs and `make offset-loop` beside the flow through global placement, then the constraint and floorplan checks and `signoff run --early` side by side |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each saved as a database under `build/jungfrau_ce/results` |
 | `make cts`, `make global-route` | the clock tree with its repairs, and global routing with its repairs, each saved as a database |
 | `make route` | detailed routing and fill (`5_3_fillcell.odb`), then the ECO stage: extraction of the routed wires, a count of setup and hold misses at both corners, Vt swaps for clock slew, register skew and hold (`5_4_eco_swap.odb`, `logs/5_4_eco_swap.log`), and a repair of what they leave with new cells and incremental routing (`5_route.odb`, `logs/5_4_eco_repair.log`; see below) |
@@ -98,13 +98,10 @@ of a working session.
 | `make offset-loop` | the bench's `offset_loop` run, built with Verilator at each accepted lane count (3 to 6); the angle unit's assertion fails a lone transmitter's offset loop over 20 cycles. `make ci` runs it |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
-`make ci` from an empty build folder, on a clean clone of commit b254fe1 with an empty `HOME`, took 28
-minutes and passed (77 minutes at commit 10ab48a, 44 at b7253b5 before the floorplan check traced each
-net once). On the faster machine of the release run, `.ci/run` on a clean clone of 156405d with an
-empty `HOME` took 14 minutes 46 seconds and passed, beside that run's global routing. On the first
-machine, synthesis takes 14 of the 28 minutes and runs beside the bench, coverage, mutants and proofs; global
-placement, without its timing-driven rounds, takes 5; the constraint, early and floorplan checks run
-side by side after it. CI removes its build folder when it passes.
+`.ci/run` on a clean clone of 322d6f1 with an empty `HOME` took 13 minutes 18 seconds and passed,
+beside Run 20's placement and tree stage. Synthesis runs beside the bench, coverage, mutants, proofs
+and `make offset-loop`; global placement runs without its timing-driven rounds, and the constraint,
+early and floorplan checks run side by side after it. CI removes its build folder when it passes.
 
 The ECO stage extracts the routed wires in a session of its own (`flow/eco/extract_routed.tcl`),
 since extraction removes the router's patch wires from the database that it reads. It gives the cut
