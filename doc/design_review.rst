@@ -31,7 +31,7 @@ R4   serious   Lanes planned at 7,000 cells cannot hold their Multipliers shared
 R5   serious   CORDIC at four iterations a cycle needs about  Three iterations a cycle in the plan. Built  offset-loop assertion in the
                1,100 ps against 840 ps available.             with two a cycle, eight stages, since three  angle unit (every bench run),
                                                               missed by about 200 ps in a unit trial. The  placed timing at SS
-                                                              offset loop is 17 to 19 cycles.
+                                                              offset loop is 18 to 20 cycles.
 R6   moderate  A transmitter on subchannels 2 to 4 would sum  PSCCH words are read only in the first       ``pscch_not_first``
                PSSCH data in PSCCH places as pilots, and mix  subchannel. Timing uses pilots two
                two spacings in the timing sum.                subcarriers apart within a word.

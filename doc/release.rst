@@ -28,7 +28,7 @@ event
 ``POOL`` takes a mask of 10 to 12 symbols      refused with ``apb_pslverr``, ``POOL`` unchanged
 ``CFG_STATE[0]`` reads 0 in the access right   reads 1
 after a ``POOL`` write
-with five or six lanes, a lone transmitter's   at most 19 cycles at every lane count from three to six;
+with five or six lanes, a lone transmitter's   at most 20 cycles at every lane count from three to six;
 offset loop takes 21 or 22 cycles              releases 1.0 and 1.0.1 have three lanes, where it takes 19
 ============================================== ==========================================================
 

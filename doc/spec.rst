@@ -329,12 +329,14 @@ write the increment table                           2
 total                                               18
 =================================================== ======
 
-The built loop takes 17 cycles from the last product to the table write when the transmitter meets no
+The built loop takes 18 cycles from the last product to the table write when the transmitter meets no
 other at the angle unit and at most two of its lanes report in the same cycle: 14 with the five stages
-of three iterations, and three more for the eight stages of two. The angle unit adds up to two reports
-of one transmitter a cycle. A group whose lanes all report in the same cycle, as with ``L`` = 2 and
-symbol 1 in the pattern, takes one cycle more for each further pair of lanes: 18 cycles with three or
-four lanes and 19 with five or six. Transmitters that finish together queue at the angle unit.
+of three iterations, three more for the eight stages of two, and one for the add of a pair of reports.
+The angle unit takes up to two reports of one transmitter a cycle, adds them, and adds the pair to the
+transmitter's sums in the next cycle. A group whose lanes all report in the same cycle, as with ``L`` =
+2 and symbol 1 in the pattern, takes one cycle more for each further pair of lanes: 19 cycles with
+three or four lanes and 20 with five or six. Transmitters that finish together queue at the angle
+unit.
 
 Read pipeline
 ~~~~~~~~~~~~~

@@ -54,6 +54,10 @@ module angle_unit
   logic [1:0]             take_tag;
   sums_t                  first_sums;
   sums_t                  second_sums;
+  sums_t                  pair_sums;
+  logic                   pair_valid;
+  logic                   pair_two;
+  logic [1:0]             pair_tag;
   sums_t                  sum_base;
   sums_t                  sum_total;
   logic                   final_report;
@@ -165,7 +169,7 @@ module angle_unit
   endfunction
 
   // Pick up to two waiting reports of one transmitter a cycle and take them in the next
-  // A lane holds its report until it sees ready, so the sums are added one cycle after the pick.
+  // A lane holds its report until it sees ready, so the sums are taken one cycle after the pick.
   assign waiting = report_valid & ~report_ready;
   assign pick_first = first_set(waiting);
 
@@ -210,23 +214,45 @@ module angle_unit
     end
   end
 
-  // Add the reports to their transmitter's sums
-  assign sum_base = has_sum[take_tag] ? sums[take_tag] : '0;
-  assign final_report = take && remaining[take_tag] == (take_pair ? 3'd2 : 3'd1);
+  // Add the two taken reports
+  // The pair is added and registered before it meets the sum table's select, so that each add has
+  // two operands within the period. Sums wrap, so a pair's own overflow is harmless.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_two <= take_pair;
+    pair_tag <= take_tag;
+    pair_sums.timing.i <= first_sums.timing.i + second_sums.timing.i;
+    pair_sums.timing.q <= first_sums.timing.q + second_sums.timing.q;
+    pair_sums.fine.i <= first_sums.fine.i + second_sums.fine.i;
+    pair_sums.fine.q <= first_sums.fine.q + second_sums.fine.q;
+    pair_sums.coarse.i <= first_sums.coarse.i + second_sums.coarse.i;
+    pair_sums.coarse.q <= first_sums.coarse.q + second_sums.coarse.q;
+  end
+
+  // Add the pair to its transmitter's sums
+  assign sum_base = has_sum[pair_tag] ? sums[pair_tag] : '0;
+  assign final_report = pair_valid && remaining[pair_tag] == (pair_two ? 3'd2 : 3'd1);
 
   always_comb begin
-    sum_total.timing.i = sum_base.timing.i + first_sums.timing.i + second_sums.timing.i;
-    sum_total.timing.q = sum_base.timing.q + first_sums.timing.q + second_sums.timing.q;
-    sum_total.fine.i = sum_base.fine.i + first_sums.fine.i + second_sums.fine.i;
-    sum_total.fine.q = sum_base.fine.q + first_sums.fine.q + second_sums.fine.q;
-    sum_total.coarse.i = sum_base.coarse.i + first_sums.coarse.i + second_sums.coarse.i;
-    sum_total.coarse.q = sum_base.coarse.q + first_sums.coarse.q + second_sums.coarse.q;
+    sum_total.timing.i = sum_base.timing.i + pair_sums.timing.i;
+    sum_total.timing.q = sum_base.timing.q + pair_sums.timing.q;
+    sum_total.fine.i = sum_base.fine.i + pair_sums.fine.i;
+    sum_total.fine.q = sum_base.fine.q + pair_sums.fine.q;
+    sum_total.coarse.i = sum_base.coarse.i + pair_sums.coarse.i;
+    sum_total.coarse.q = sum_base.coarse.q + pair_sums.coarse.q;
   end
 
   for (genvar t = 0; t < TAGS; t++) begin : g_sums
     clock_gate u_sum_gate (
       .clk         (clk),
-      .enable      (take && take_tag == 2'(t)),
+      .enable      (pair_valid && pair_tag == 2'(t)),
       .test_enable (test_enable),
       .gated_clk   (sum_clk[t])
     );
@@ -249,9 +275,9 @@ module angle_unit
         if (group_start && group_tag == 2'(t)) begin
           has_sum[t] <= 1'b0;
           remaining[t] <= group_minus_one + 3'd1;
-        end else if (take && take_tag == 2'(t)) begin
+        end else if (pair_valid && pair_tag == 2'(t)) begin
           has_sum[t] <= 1'b1;
-          remaining[t] <= remaining[t] - (take_pair ? 3'd2 : 3'd1);
+          remaining[t] <= remaining[t] - (pair_two ? 3'd2 : 3'd1);
         end
       end
     end
@@ -285,7 +311,7 @@ module angle_unit
 
   always_ff @(posedge clk) begin
     if (final_report) begin
-      queue[queue_write] <= take_tag;
+      queue[queue_write] <= pair_tag;
     end
   end
 
@@ -433,6 +459,9 @@ module angle_unit
       if (report_valid[i]) begin
         present[report_tag[i]] = 1'b1;
       end
+    end
+    if (pair_valid) begin
+      present[pair_tag] = 1'b1;
     end
     for (int e = 0; e < TAGS; e++) begin
       if (3'(e) < queue_count) begin
