@@ -3,12 +3,15 @@ Run 20: the mended RTL from synthesis
 
 Run 20 lays out the RTL with the six mends of 01d0717, 9ec3eda and 2a5d765 (release notes, Known
 defects of releases 1.0 and 1.0.1): ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from an
-empty build folder on a clean clone of 91c48b6, which lies beside the locked files so that
-sign-off's ``lock`` check compares them. The flow is Run 19's, with the release 1.1 settings on by
-default, and one change: global route repairs slew to 10% under each limit (fb08602), for the
-eight loads that Run 19's routed database put over 320 ps at FF. The clone was brought forward to
-fb08602 during placement, before the global-route stage read its settings; that commit and the
-later ones change no file of synthesis, floorplan, placement or the tree stage.
+empty build folder on a clean clone, which lies beside the locked files so that sign-off's ``lock``
+check compares them. The flow is Run 19's, with the release 1.1 settings on by default, and one
+change: global route repairs slew to 10% under each limit (fb08602), for the eight loads that Run
+19's routed database put over 320 ps at FF.
+
+The run started twice. The first start, at 91c48b6 at 21:17 on 2026-12-27, was stopped at 22:05 in
+global routing, because its tree stage had left setup at -28.8 ps on the angle unit's sum table
+(First start, below). The angle unit was changed for it in
+183f969, and the run started again from an empty build folder at that commit at 22:05.
 
 This record is written while the run goes on, and says at each section how far it had got.
 
@@ -40,3 +43,25 @@ test                                 on the released RTL                        
 The core reset's mend is the specification's new minimum of 6 ``apb_clk`` cycles, so the RTL of
 ``config_crossing``'s status handshake is unchanged; the bench now holds ``rst_n`` for 60 cycles
 wherever it tests a core reset at its minimum, and the reset check for 60 ns.
+
+First start
+-----------
+
+The clone was brought forward from 91c48b6 to fb08602 during placement, before the global-route
+stage read its settings. Synthesis, floorplan and placement took 19 minutes. Placement's repair
+started at -142.2 ps on the angle unit's sum registers and ended at +3.3 ps with 2,514 cells resized
+(2,392 of them Vt swaps). The tree stage's repair could not close them::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   | ...
+      final |       0 |    1541 |      520 |     11 |   199 |    +0.1% |  -28.788 | ... |     55 | u_angle_unit/g_sums\[3\].kept\[165\]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Timed on the placed database with ideal clocks, the worst such path ran from ``take_tag`` through
+the sum table's select (146 ps to the adder's inputs) and the three-operand add of 2a5d765, 931.7 ps
+of the 946.1 ps required. The tree's skew took the rest. 183f969 adds the two taken reports in a
+cycle of their own and the pair to the sums in the next, so that each add has two operands, as
+before 2a5d765. The offset loop takes one cycle more: 18 cycles for a lone transmitter with at most
+two lanes reporting at once, 19 with three or four lanes reporting together and 20 with five or six,
+within the requirement's 20 (``make offset-loop`` at LANES 3 to 6 passes; the figures were read with
+the bound lowered in a scratch copy of the RTL). The first start's build folder is kept apart, and
+no figure of the run below comes from it.
