@@ -1,11 +1,11 @@
 # Floorplan settings
 
-# Size a square core for 46% utilization, counted as standard cells with scan flip-flops plus SRAMs.
-# A margin of 2.16 um puts the core corner on both the row and the M4 track grid.
-# The scan replacement runs before the core is sized, so that its larger flip-flops count.
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 2.16
+# The outline fixed at RTL freeze: the square core that 46% utilization gave the frozen netlist
+# (standard cells with scan flip-flops plus SRAMs), inset 2.16 um, which puts the core corner on both
+# the row and the M4 track grid. Later netlists keep it, since a core sized from utilization grows
+# with the netlist.
+export DIE_AREA = 0 0 300.201 300.201
+export CORE_AREA = 2.16 2.16 298.041 298.041
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan/scan_replace.tcl
 
 # Synchronizer first stages, which stay out of the scan chains
