@@ -8,10 +8,15 @@ check compares them. The flow is Run 19's, with the release 1.1 settings on by d
 change: global route repairs slew to 10% under each limit (fb08602), for the eight loads that Run
 19's routed database put over 320 ps at FF.
 
-The run started twice. The first start, at 91c48b6 at 21:17 on 2026-12-27, was stopped at 22:05 in
-global routing, because its tree stage had left setup at -28.8 ps on the angle unit's sum table
-(First start, below). The angle unit was changed for it in
-183f969, and the run started again from an empty build folder at that commit at 22:05.
+The run started three times. The first start, at 91c48b6 at 21:17 on 2026-12-27, was stopped at
+22:05 in global routing, because its tree stage had left setup at -28.8 ps on the angle unit's sum
+table (First start, below). The angle unit was changed for it in 183f969, and the run started again
+from an empty build folder at that commit at 22:05. A CI rehearsal of 183f969 then failed the
+floorplan check: sized from 46% utilization, the mended netlist's 0.5% more cell area had made the
+die 300.963 um square, against the frozen 300.201 um, and left two edge cells beside the keep-out
+with their VSS unconnected (PSM-0069). 12d7bb6 gives the die and core as the frozen outline, and the
+same build folder went on from the floorplan at 22:23; synthesis, whose inputs had not changed, was
+kept. The second start's placement, on the wrong outline, was stopped unfinished.
 
 This record is written while the run goes on, and says at each section how far it had got.
 

@@ -40,6 +40,7 @@ The RTL is frozen at commit c012b4d with `LANES` = 3. That netlist gives 128,857
 130,696 placed cells (Run 06), 154,649 components with taps, clock tree and repair buffers at detailed
 routing (Run 09). The outline that the 46% utilization gives is fixed for the rest of the work: die
 300.2 um square, core 295.9 x 295.7 um (aspect ratio 1.00), utilization 46.4% at the floorplan (Run 06).
+Since 12d7bb6 the flow gives it as the die and core areas, so that a later netlist keeps it.
 
 The sign-off checks of the RTL's side pass on the final netlist in the whole runs of Runs 09 and 10:
 size, structure (with the twelve `apb_prdata` bits that no register has listed as constant outputs),
