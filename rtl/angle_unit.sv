@@ -55,6 +55,8 @@ module angle_unit
   sums_t                  first_sums;
   sums_t                  second_sums;
   sums_t                  pair_sums;
+  sums_t                  base_next;
+  sums_t                  base_sums;
   logic                   pair_valid;
   logic                   pair_two;
   logic [1:0]             pair_tag;
@@ -236,8 +238,24 @@ module angle_unit
     pair_sums.coarse.q <= first_sums.coarse.q + second_sums.coarse.q;
   end
 
+  // Select the transmitter's sums beside the pair's add
+  // A pair of the same transmitter in the cycle before takes the sum that it writes.
+  always_comb begin
+    if (pair_valid && pair_tag == take_tag) begin
+      base_next = sum_total;
+    end else if (has_sum[take_tag]) begin
+      base_next = sums[take_tag];
+    end else begin
+      base_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_sums <= base_next;
+  end
+
   // Add the pair to its transmitter's sums
-  assign sum_base = has_sum[pair_tag] ? sums[pair_tag] : '0;
+  assign sum_base = base_sums;
   assign final_report = pair_valid && remaining[pair_tag] == (pair_two ? 3'd2 : 3'd1);
 
   always_comb begin
