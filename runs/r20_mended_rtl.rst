@@ -8,15 +8,30 @@ check compares them. The flow is Run 19's, with the release 1.1 settings on by d
 change: global route repairs slew to 10% under each limit (fb08602), for the eight loads that Run
 19's routed database put over 320 ps at FF.
 
-The run started three times. The first start, at 91c48b6 at 21:17 on 2026-12-27, was stopped at
-22:05 in global routing, because its tree stage had left setup at -28.8 ps on the angle unit's sum
-table (First start, below). The angle unit was changed for it in 183f969, and the run started again
-from an empty build folder at that commit at 22:05. A CI rehearsal of 183f969 then failed the
-floorplan check: sized from 46% utilization, the mended netlist's 0.5% more cell area had made the
-die 300.963 um square, against the frozen 300.201 um, and left two edge cells beside the keep-out
-with their VSS unconnected (PSM-0069). 12d7bb6 gives the die and core as the frozen outline, and the
-same build folder went on from the floorplan at 22:23; synthesis, whose inputs had not changed, was
-kept. The second start's placement, on the wrong outline, was stopped unfinished.
+The run was started four times, and only the last start counts; the earlier ones were stopped
+before detailed routing, each at a cause that the next start mends (Earlier starts, below).
+
+=========================== ============ =========== =================================================
+start                       commit       stopped in  cause
+=========================== ============ =========== =================================================
+21:17 on 2026-12-27         91c48b6,     global      the tree stage left setup at -28.8 ps on the
+                            fb08602 from route       angle unit's sum table, behind 2a5d765's
+                            placement                three-operand add; 183f969 adds the pair of
+                                                     reports in a cycle of its own
+22:05                       183f969      placement   a CI rehearsal failed the floorplan check: the
+                                                     die had been sized from utilization to 300.963
+                                                     um; 12d7bb6 gives the frozen outline
+22:23, from the floorplan   12d7bb6      global      the tree stage left setup at -46.5 ps on the
+(synthesis kept)                         route       same table: its select by tag sat before the
+                                                     add, into sum registers whose gated clock came
+                                                     84 ps early; 28f0add selects a cycle ahead
+23:18, from empty           28f0add                  the run of this record
+=========================== ============ =========== =================================================
+
+The last start runs at 14 threads (``NUM_CORES=14``) in place of the 8 of every earlier run, so
+that detailed routing can end within the working session; the stages repeat exactly at a fixed
+thread count, and the run is resumed at 14. A 16 GB swap file is on as a guard for detailed
+routing's memory.
 
 This record is written while the run goes on, and says at each section how far it had got.
 
@@ -49,10 +64,10 @@ The core reset's mend is the specification's new minimum of 6 ``apb_clk`` cycles
 ``config_crossing``'s status handshake is unchanged; the bench now holds ``rst_n`` for 60 cycles
 wherever it tests a core reset at its minimum, and the reset check for 60 ns.
 
-First start
------------
+Earlier starts
+--------------
 
-The clone was brought forward from 91c48b6 to fb08602 during placement, before the global-route
+The first start's clone was brought forward from 91c48b6 to fb08602 during placement, before the global-route
 stage read its settings. Synthesis, floorplan and placement took 19 minutes. Placement's repair
 started at -142.2 ps on the angle unit's sum registers and ended at +3.3 ps with 2,514 cells resized
 (2,392 of them Vt swaps). The tree stage's repair could not close them::
@@ -68,5 +83,20 @@ cycle of their own and the pair to the sums in the next, so that each add has tw
 before 2a5d765. The offset loop takes one cycle more: 18 cycles for a lone transmitter with at most
 two lanes reporting at once, 19 with three or four lanes reporting together and 20 with five or six,
 within the requirement's 20 (``make offset-loop`` at LANES 3 to 6 passes; the figures were read with
-the bound lowered in a scratch copy of the RTL). The first start's build folder is kept apart, and
-no figure of the run below comes from it.
+the bound lowered in a scratch copy of the RTL).
+
+The third start's tree stage ended at -46.5 ps with 58 endpoints below 0, all but two at the sum
+table. Timed on its database with the tree's clocks, the worst path launched at ``pair_tag`` at
+526.9 ps and was captured at ``g_sums[1].kept[27]`` at 442.8 ps, behind the sum gate's ICG, and
+spent about 225 ps of its 930 ps in the select by tag before the add::
+
+    u_angle_unit/pair_tag[1]$_DFF_P_/CLK      526.9
+    u_angle_unit/g_sums[1].kept[27]$_DFF_P_/D 1457.0  data arrival time
+    u_angle_unit/g_sums[1].kept[27]$_DFF_P_/CLK 1442.8
+                                              1401.4  data required time
+                                               -55.6  slack (VIOLATED)
+
+28f0add moves the select beside the pair's add, into a register of its own, with a bypass of the sum
+being written when a pair of the same transmitter is one cycle ahead; the add then starts from
+registers. The loop's length is unchanged. The earlier starts' build folders are kept apart, and no
+figure of the run below comes from them.
