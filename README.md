@@ -46,7 +46,8 @@ The sign-off checks of the RTL's side pass on the final netlist in the whole run
 size, structure (with the twelve `apb_prdata` bits that no register has listed as constant outputs),
 equiv (6 of 6), crossings (9 of 9), gatesim (22 of 22), rtl (7 of 7), bench (15 of 15), coverage and
 mutants. After the freeze the RTL changed once, for the six mends above (01d0717, 9ec3eda and
-2a5d765), which need a new layout from synthesis on the same outline (Run 20). The size, three times
+2a5d765, with the angle unit's two pipeline steps of 183f969 and 28f0add, which keep its sums within
+the period), and they need a new layout from synthesis on the same outline (Run 20). The size, three times
 the plan's 50,000 cells, is what the block costs in routing time: detailed routing alone takes most
 of a working session.
 
