@@ -63,9 +63,9 @@ of a working session.
 | global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers (Run 11 the same). The final database holds 12,436 hold buffers: 10,800 from the tree stage, whose log line gives only its last pass's 957, and these 1,636 (counted in Run 15; records up to Run 14 gave 2,593) | Run 14 (release), 156405d; count Run 15 |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
-| slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends) | bench, c012b4d and 12d7bb6 |
-| function | bit-exact to the reference model | 12 of 12 bench runs pass on main's mended RTL (16 of 16 items), and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | bench, 12d7bb6 (CI rehearsal); c012b4d |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20 | 12d7bb6 (CI rehearsal); Run 12, 0c52426 |
+| slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends) | bench, c012b4d and 28f0add |
+| function | bit-exact to the reference model | 12 of 12 bench runs pass on main's mended RTL (16 of 16 items), and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | bench, 28f0add (CI rehearsal); c012b4d |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20 | 28f0add (CI rehearsal); Run 12, 0c52426 |
 | coverage | 90% of lines and branches | 100% and 100% | Run 02, 9918150 |
 | size | about 50,000 placed cells | 130,696 placed cells with `LANES` = 3 | Run 06, 8f19afb |
 | outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.4% | Run 06, 8f19afb |
@@ -100,7 +100,7 @@ of a working session.
 | `make offset-loop` | the bench's `offset_loop` run, built with Verilator at each accepted lane count (3 to 6); the angle unit's assertion fails a lone transmitter's offset loop over 20 cycles. `make ci` runs it |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
-`.ci/run` on a clean clone of 12d7bb6 with an empty `HOME` took 15 minutes 35 seconds and passed,
+`.ci/run` on a clean clone of 28f0add with an empty `HOME` took 15 minutes 43 seconds and passed,
 beside Run 20's placement. Synthesis runs beside the bench, coverage, mutants, proofs
 and `make offset-loop`; global placement runs without its timing-driven rounds, and the constraint,
 early and floorplan checks run side by side after it. CI removes its build folder when it passes.
