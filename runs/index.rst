@@ -27,6 +27,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 17    838c8b9   ECO swap step           -12.1     n/a        -6.3   0         0     n/a               r17_release_candidate.rst
 18    64d24e2   ECO repair step         +5.0      n/a        +5.2   0         0     n/a               r18_release_candidate.rst
 19    11c9957   release run, sign-off   +5.7      n/a        +5.1   0         0     n/a               r19_release.rst
+20    28f0add   placement (in progress) +15.0     n/a        n/a    n/a       n/a   n/a               r20_mended_rtl.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
@@ -51,4 +52,8 @@ detailed routing; its row is the ECO's own reading after the Vt swaps (setup at 
 ended. Run 19 is release 1.1's release run, a whole run from an empty build folder at
 dbceb2e, which went on from the ECO stage at 11c9957 after that stage's clock check was corrected;
 its row is the ECO's own reading after the Vt swaps; sign-off, as far as it had run, passed slack
-and failed electrical on eight slew pins at FF.
+and failed electrical on eight slew pins at FF, and its build folder was lost with the machine
+before it could go on. Run 20 lays out the mended RTL from an empty
+build folder at 28f0add, at 14 threads; three earlier starts were stopped before detailed routing, and
+its row gives the furthest stage that it had reached when this was written, with that stage's own
+reading.
