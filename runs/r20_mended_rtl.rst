@@ -35,6 +35,39 @@ routing's memory.
 
 This record is written while the run goes on, and says at each section how far it had got.
 
+Stages
+------
+
+The last start began at 23:18 on 2026-12-27 with the build folder
+empty, in a clone at ``/work/rel20`` whose build folder is a link to a cache folder of its own. A CI
+rehearsal ran beside synthesis and placement, which slowed global placement.
+
+============================= ================ ============= ===================================
+stage                         ended            elapsed       Run 19 (8 threads)
+============================= ================ ============= ===================================
+synthesis                     23:24:56         7 min 6 s     6 min 29 s
+floorplan, macros, taps, grid 23:26:11         about 1 min   1 min 47 s
+placement                     23:46            about 20 min  14 min 57 s
+clock tree and its repairs    00:15            25 min 37 s   17 min 49 s
+global route                  running
+============================= ================ ============= ===================================
+
+Synthesis gives 38,932 um2 of cells (the frozen netlist's outline holds it at 46.3% utilization at
+the floorplan, against the floorplan check's 46% +- 2). The die is the frozen 300.201 um square, with
+the core from 2.160 to 298.026 um in x and 297.810 um in y. Placement's repair ended at +15.0 ps of
+setup with ideal clocks (the worst endpoint in lane 0) after 2,586 resized cells, 2,528 of them Vt
+swaps.
+
+The tree stage sized 458 clock buffers down and kept 805 larger than BUFx6f; balancing took the
+registers from 374.0 to 513.4 ps at the slow corner to 436.1 to 533.5 ps with 252 buffers. The scan
+chains ordered again by branch (16 chains of 1,256 or 1,257 flip-flops and one of 73) needed 133
+buffers on 56 nets for slew. Setup repair started at -79.4 ps (``u_angle_unit/pair_sums[26]``) and
+ended at +20.0 ps, the stage's margin, with one endpoint at it; hold repair inserted 1,147 hold
+buffers (Run 19: 1,230) and ended at +10.0 ps::
+
+        final |       0 |    1278 |      469 |      8 |    93 |    +0.1% |   19.994 | ... | u_angle_unit/pair_sums\[111\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 1147 hold buffers.
+
 The RTL's side
 --------------
 
