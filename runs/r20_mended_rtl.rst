@@ -49,7 +49,8 @@ synthesis                     23:24:56         7 min 6 s     6 min 29 s
 floorplan, macros, taps, grid 23:26:11         about 1 min   1 min 47 s
 placement                     23:46            about 20 min  14 min 57 s
 clock tree and its repairs    00:15            25 min 37 s   17 min 49 s
-global route                  running
+global route and its repairs  00:49            35 min 52 s   24 min 56 s
+detailed route                running from 00:49
 ============================= ================ ============= ===================================
 
 Synthesis gives 38,932 um2 of cells (the frozen netlist's outline holds it at 46.3% utilization at
@@ -67,6 +68,19 @@ buffers (Run 19: 1,230) and ended at +10.0 ps::
 
         final |       0 |    1278 |      469 |      8 |    93 |    +0.1% |   19.994 | ... | u_angle_unit/pair_sums\[111\]$_DFF_P_/D
     [INFO RSZ-0032] Inserted 1147 hold buffers.
+
+Global routing used 21.58% of the tracks with 0 overflow and 1,578,332 um of wire. Its slew repair,
+now 10% under each limit, found 9 pins over that and inserted 11 buffers on 9 nets
+(``repair_design -verbose -slew_margin 10``). Setup repair started at -34.6 ps (lane 0's
+multiplier) and ended at +10.0 ps, the stage's margin, with 903 cells resized and 222 buffers
+inserted; hold repair started at -15.2 ps (``g_bank[1].u_bank_port/read_data[38]``) and inserted 428
+hold buffers, 1,575 in all with the tree stage's. The database has 138,997 cells at the end of the
+stage (Run 19: 136,507)::
+
+    Total         10762419       2322383           21.58%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1578332 um
+        final |       2 |     903 |      222 |      8 |   148 |    +0.1% |   10.002 | ... | u_angle_unit/rotation\[0\]\[154\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 428 hold buffers.
 
 The RTL's side
 --------------
