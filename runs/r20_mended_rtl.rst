@@ -50,7 +50,7 @@ floorplan, macros, taps, grid 23:26:11         about 1 min   1 min 47 s
 placement                     23:46            about 20 min  14 min 57 s
 clock tree and its repairs    00:15            25 min 37 s   17 min 49 s
 global route and its repairs  00:49            35 min 52 s   24 min 56 s
-detailed route                running from 00:49
+detailed route                running          from 00:49    3 h 3 min
 ============================= ================ ============= ===================================
 
 Synthesis gives 38,932 um2 of cells (the frozen netlist's outline holds it at 46.3% utilization at
