@@ -82,6 +82,10 @@ stage (Run 19: 136,507)::
         final |       2 |     903 |      222 |      8 |   148 |    +0.1% |   10.002 | ... | u_angle_unit/rotation\[0\]\[154\]$_DFF_P_/D
     [INFO RSZ-0032] Inserted 428 hold buffers.
 
+The global-routed database's placement by unit (``scripts/layout_image.tcl`` and
+``scripts/layout_image.py``, run by hand on a copy of ``5_1_grt.odb``) is ``r20_layout_units.png``.
+The angle unit lies in two parts, on either side of lane 1, which the placer did not draw together.
+
 The RTL's side
 --------------
 
