@@ -50,7 +50,7 @@ floorplan, macros, taps, grid 23:26:11         about 1 min   1 min 47 s
 placement                     23:46            about 20 min  14 min 57 s
 clock tree and its repairs    00:15            25 min 37 s   17 min 49 s
 global route and its repairs  00:49            35 min 52 s   24 min 56 s
-detailed route                running          from 00:49    3 h 3 min
+detailed route                not ended        from 00:49    3 h 3 min
 ============================= ================ ============= ===================================
 
 Synthesis gives 38,932 um2 of cells (the frozen netlist's outline holds it at 46.3% utilization at
@@ -81,6 +81,26 @@ stage (Run 19: 136,507)::
     [INFO GRT-0018] Total wirelength: 1578332 um
         final |       2 |     903 |      222 |      8 |   148 |    +0.1% |   10.002 | ... | u_angle_unit/rotation\[0\]\[154\]$_DFF_P_/D
     [INFO RSZ-0032] Inserted 428 hold buffers.
+
+Detailed routing ran at 14 threads with a peak near the machine's memory: the logger read 0.73
+GB available at the lowest (01:40, iteration 1) and 659 MB of the swap guard in use. By iteration,
+against Run 19 at 8 threads:
+
+========= ============ ================ ==============
+iteration violations   elapsed          Run 19
+========= ============ ================ ==============
+0         48,201       about 24 min     48,014, 47 min
+1         6,359        about 36 min     6,341, 62 min
+2         4,010        about 23 min     4,497, 41 min
+3         72           about 10 min     129, 20 min
+4 to 6    15, 13, 13   about 4 min      3, 1, 1
+========= ============ ================ ==============
+
+When the working session had to land, at 02:45, the router was in its 7th iteration (stubborn
+tiles) with 13 violations left; the session's end stops it. The stages from detailed routing on
+(fill, extraction, the ECO, finish) and sign-off are not run, so nothing of the routed database is
+measured here. The build folder keeps the global-routed database, from which the same ``make
+signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` goes on.
 
 The global-routed database's placement by unit (``scripts/layout_image.tcl`` and
 ``scripts/layout_image.py``, run by hand on a copy of ``5_1_grt.odb``) is ``r20_layout_units.png``.

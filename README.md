@@ -23,8 +23,11 @@ symbols that is taken, `CFG_STATE[0]` read right after a write, and the offset l
 lanes; and the specification now asks a core reset of at least 6 `apb_clk` cycles, which the status
 handshake needs (`doc/release.rst`, Known defects). Each mend has a bench test that fails on the
 released RTL. The mended RTL is laid out again from synthesis in Run 20 (`runs/r20_mended_rtl.rst`),
-with the flow's current settings. Until a whole run of it gives SIGNOFF PASS, the hand-off is
-release 1.0.1's, with those defects.
+with the flow's current settings on the frozen outline: it met the tree stage's and global route's
+setup and hold margins (+10.0 ps each at global route, 0 overflow, 1,575 hold buffers), and its
+detailed routing had 13 violations left in its 7th iteration when the working session ended, so
+its ECO, finish and sign-off are still to run. Until a whole run of it gives SIGNOFF PASS, the
+hand-off is release 1.0.1's, with those defects.
 
 Work towards release 1.1, a power and area recovery, stopped where Run 19 left it
 (`runs/r19_release.rst`). With the clock tree sized by level, the scan chains ordered again by the
