@@ -27,7 +27,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 17    838c8b9   ECO swap step           -12.1     n/a        -6.3   0         0     n/a               r17_release_candidate.rst
 18    64d24e2   ECO repair step         +5.0      n/a        +5.2   0         0     n/a               r18_release_candidate.rst
 19    11c9957   release run, sign-off   +5.7      n/a        +5.1   0         0     n/a               r19_release.rst
-20    28f0add   detailed route (part)   +10.0     n/a        +10.0  0         13    n/a               r20_mended_rtl.rst
+20    28f0add   detailed route          +10.0     n/a        +10.0  0         0     n/a               r20_mended_rtl.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
@@ -55,5 +55,5 @@ its row is the ECO's own reading after the Vt swaps; sign-off, as far as it had 
 and failed electrical on eight slew pins at FF, and its build folder was lost with the machine
 before it could go on. Run 20 lays out the mended RTL from an empty
 build folder at 28f0add, at 14 threads; three earlier starts were stopped before detailed routing, and
-its WNS and hold are global route's own reading, and its DRC the router's count after its 6th
-iteration, when the working session ended with detailed routing unfinished.
+its WNS and hold are global route's own reading, and its DRC the router's count at the end of
+detailed routing, which ended as the working session had to land.

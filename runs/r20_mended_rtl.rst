@@ -50,7 +50,7 @@ floorplan, macros, taps, grid 23:26:11         about 1 min   1 min 47 s
 placement                     23:46            about 20 min  14 min 57 s
 clock tree and its repairs    00:15            25 min 37 s   17 min 49 s
 global route and its repairs  00:49            35 min 52 s   24 min 56 s
-detailed route                not ended        from 00:49    3 h 3 min
+detailed route                02:42            1 h 56 min    3 h 3 min
 ============================= ================ ============= ===================================
 
 Synthesis gives 38,932 um2 of cells (the frozen netlist's outline holds it at 46.3% utilization at
@@ -93,14 +93,16 @@ iteration violations   elapsed          Run 19
 1         6,359        about 36 min     6,341, 62 min
 2         4,010        about 23 min     4,497, 41 min
 3         72           about 10 min     129, 20 min
-4 to 6    15, 13, 13   about 4 min      3, 1, 1
+4 to 7    15,13,13,0   about 12 min     3, 1, 1, 0
 ========= ============ ================ ==============
 
-When the working session had to land, at 02:45, the router was in its 7th iteration (stubborn
-tiles) with 13 violations left; the session's end stops it. The stages from detailed routing on
-(fill, extraction, the ECO, finish) and sign-off are not run, so nothing of the routed database is
-measured here. The build folder keeps the global-routed database, from which the same ``make
-signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` goes on.
+The router ended with 0 violations at 02:42 (``[INFO DRT-0198] Complete detail routing.``), after
+1 h 56 min 34 s by the time command at a peak of 48,889,220 kB (the router's own figure: 47,743.38
+MB; Run 19 at 8 threads 48,049,964 kB), with 1,343,071 um of signal wire and 1,532,277 vias (Run
+19: 1,325,911 um and 1,502,610). The session had to land as fill began, and its end stops the run.
+The stages from fill on (extraction, the ECO, finish) and sign-off are not run, so nothing of the
+routed database's timing is measured here. The build folder keeps ``5_2_route.odb``, from which the
+same ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` goes on.
 
 The global-routed database's placement by unit (``scripts/layout_image.tcl`` and
 ``scripts/layout_image.py``, run by hand on a copy of ``5_1_grt.odb``) is ``r20_layout_units.png``.

@@ -25,8 +25,8 @@ handshake needs (`doc/release.rst`, Known defects). Each mend has a bench test t
 released RTL. The mended RTL is laid out again from synthesis in Run 20 (`runs/r20_mended_rtl.rst`),
 with the flow's current settings on the frozen outline: it met the tree stage's and global route's
 setup and hold margins (+10.0 ps each at global route, 0 overflow, 1,575 hold buffers), and its
-detailed routing had 13 violations left in its 7th iteration when the working session ended, so
-its ECO, finish and sign-off are still to run. Until a whole run of it gives SIGNOFF PASS, the
+detailed routing ended with 0 violations (1,343,071 um of wire) as the working session had to land,
+so its fill, extraction, ECO, finish and sign-off are still to run. Until a whole run of it gives SIGNOFF PASS, the
 hand-off is release 1.0.1's, with those defects.
 
 Work towards release 1.1, a power and area recovery, stopped where Run 19 left it
