@@ -111,14 +111,7 @@ proc setup_path_cells_below {margin known} {
 proc setup_cone_cells_below {margin} {
   set cells {}
   foreach name [setup_endpoints_below $margin] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {![llength $pin]} {
-      error "eco: recovery: endpoint $name not found"
-    }
-    foreach cell [get_fanin -to $pin -flat -only_cells] {
+    foreach cell [get_fanin -to [endpoint_of $name] -flat -only_cells] {
       lappend cells [get_full_name $cell]
     }
   }

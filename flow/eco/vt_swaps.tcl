@@ -41,6 +41,19 @@ proc cell_of {name} {
   get_cells [string map {[ \\[ ] \\]} $name]
 }
 
+# A timing endpoint by its full name: a cell's pin, whose name may hold escaped brackets, or a
+# port, whose bus index the tool reads only unescaped
+proc endpoint_of {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    error "eco: endpoint $name not found"
+  }
+  return $pin
+}
+
 # Whether a pin's net is a clock net of the tree
 proc is_clock_net {pin} {
   set net [get_nets -quiet -of_objects $pin]
@@ -363,7 +376,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set progress 0
   foreach {endpoint_name capture_pin launch_pin} $work {
-    set endpoint [get_pins [string map {[ \\[ ] \\]} $endpoint_name]]
+    set endpoint [endpoint_of $endpoint_name]
     set capture_path [clock_path_cells $capture_pin]
     set launch_path [clock_path_cells $launch_pin]
     foreach {path other step} [list $capture_path $launch_path 1 $launch_path $capture_path -1] {
@@ -446,7 +459,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$setup_mar
   lappend work [get_full_name [lindex [[$path_end path] pins] 0]] $cells
 }
 foreach {endpoint_name cells} $work {
-  set endpoint [get_pins [string map {[ \\[ ] \\]} $endpoint_name]]
+  set endpoint [endpoint_of $endpoint_name]
   foreach inst $cells {
     set slack [setup_slack $endpoint]
     if {$slack >= $setup_margin || $setup_data_trials >= $setup_data_trial_limit} {
