@@ -99,10 +99,53 @@ iteration violations   elapsed          Run 19
 The router ended with 0 violations at 02:42 (``[INFO DRT-0198] Complete detail routing.``), after
 1 h 56 min 34 s by the time command at a peak of 48,889,220 kB (the router's own figure: 47,743.38
 MB; Run 19 at 8 threads 48,049,964 kB), with 1,343,071 um of signal wire and 1,532,277 vias (Run
-19: 1,325,911 um and 1,502,610). The session had to land as fill began, and its end stops the run.
-The stages from fill on (extraction, the ECO, finish) and sign-off are not run, so nothing of the
-routed database's timing is measured here. The build folder keeps ``5_2_route.odb``, from which the
-same ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` goes on.
+19: 1,325,911 um and 1,502,610). Fill had just run (18 s) when the working session ended, which
+stopped extraction.
+
+From fill on
+------------
+
+The next session found the build folder as it was left, and at 03:00 on 2026-12-28 the same
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` went on from the saved databases: the stamps of
+synthesis to route were unchanged, so only extraction and the stages after it ran. Extraction took
+about 2 minutes. The ECO stage's first attempt stopped after 15 minutes, in the leakage recovery's
+40 ps tier::
+
+    Error: repair_routed.tcl, 98 eco: recovery: endpoint est_tuser[3] not found
+
+The cone step had looked up an output port with escaped brackets, which the tool reads as a
+literal name and never as a bus index; this was the first run with a port endpoint under the
+recovery's 10 ps margin. 0571952 looks endpoints up by one procedure that tries the pin and then
+the port by its own name, and the ECO stage ran again from the same SPEF (its stamp changed, the
+extraction's did not). Every stage before the ECO is 28f0add's; the ECO and the stages after it
+are 0571952's.
+
+============================= ================ ============= ===================================
+stage                         ended            elapsed       figures
+============================= ================ ============= ===================================
+extraction                    03:02:00         about 2 min   sign-off's via resistances
+ECO, swap step                03:59:37         about 33 min  setup +5.4 ps, hold +9.5 ps, 0 slew
+ECO, repair step              04:06:41         about 7 min   nothing to repair
+finish, report                04:21:02         13 min 43 s
+stream-out                    04:21:51         23 s
+============================= ================ ============= ===================================
+
+The ECO read the filled database at setup -1.3 ps (5 endpoints under 5 ps) and hold +3.2 ps (6
+under 5 ps) at its corners. The leakage recovery took 167,624 cells one flavour slower in five
+tiers of slack (300 to 40 ps), taking back swaps on every path under its 10 ps margin, and
+brought the logic's leakage at the slow corner from 2.860 to 1.870 mW. The register-skew step
+took the spread of late arrivals at the slow corner from 111.5 to 96.0 ps with 5 clock cells, one
+clock cell more was swapped for setup, and no data-slew driver or hold swap was needed::
+
+    eco: recovery: 167624 swaps kept; leakage 1.870 mW at slow, from 2.860 mW; ...
+    eco: register skew on late arrivals at the slow corner 96.0 ps, from 111.5 ps, with 5 clock cells swapped in 25 trials (aim 96 ps); ...
+    eco: after the Vt swaps, setup: worst slack 5.4 ps, 0 endpoints below 5 ps
+    eco: after the Vt swaps, hold: worst slack 9.5 ps, 0 endpoints below 5 ps
+    eco: after the Vt swaps, slew: 0 pins over their limit
+
+The repair step extracted the swapped database again, read setup +5.2 ps and hold +9.5 ps, and
+wrote it unchanged (``eco: nothing to repair; the database is written as it is``). The sign-off
+run began at 04:21:51.
 
 The global-routed database's placement by unit (``scripts/layout_image.tcl`` and
 ``scripts/layout_image.py``, run by hand on a copy of ``5_1_grt.odb``) is ``r20_layout_units.png``.
