@@ -61,7 +61,7 @@ swaps.
 
 The tree stage sized 458 clock buffers down and kept 805 larger than BUFx6f; balancing took the
 registers from 374.0 to 513.4 ps at the slow corner to 436.1 to 533.5 ps with 252 buffers. The scan
-chains ordered again by branch (16 chains of 1,256 or 1,257 flip-flops and one of 73) needed 133
+chains ordered again by branch (15 chains of 1,256 or 1,257 flip-flops on ``clk`` and one of 73 on ``apb_clk``) needed 133
 buffers on 56 nets for slew. Setup repair started at -79.4 ps (``u_angle_unit/pair_sums[26]``) and
 ended at +20.0 ps, the stage's margin, with one endpoint at it; hold repair inserted 1,147 hold
 buffers (Run 19: 1,230) and ended at +10.0 ps::
@@ -146,6 +146,14 @@ clock cell more was swapped for setup, and no data-slew driver or hold swap was 
 The repair step extracted the swapped database again, read setup +5.2 ps and hold +9.5 ps, and
 wrote it unchanged (``eco: nothing to repair; the database is written as it is``). The sign-off
 run began at 04:21:51.
+
+At 04:30, a second ``make`` in the same clone, started to run the floorplan check on a copy of the
+final database beside sign-off, was given no ``NUM_CORES``. The thread count is part of each stage's
+stamp, so the default of 8 made synthesis start again in the build folder; it was stopped within a
+minute, before it wrote a database. It had rewritten the synthesis stamp, the canonical RTLIL and the
+synthesis log; the stamp was set back to its 14-thread content and time, checked against the same
+hash taken by hand, and the synthesis figures above come from the log as it stood before. The
+checks were then run with ``NUM_CORES=14``, which rebuilt nothing.
 
 The global-routed database's placement by unit (``scripts/layout_image.tcl`` and
 ``scripts/layout_image.py``, run by hand on a copy of ``5_1_grt.odb``) is ``r20_layout_units.png``.
