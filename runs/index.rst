@@ -27,7 +27,7 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 17    838c8b9   ECO swap step           -12.1     n/a        -6.3   0         0     n/a               r17_release_candidate.rst
 18    64d24e2   ECO repair step         +5.0      n/a        +5.2   0         0     n/a               r18_release_candidate.rst
 19    11c9957   release run, sign-off   +5.7      n/a        +5.1   0         0     n/a               r19_release.rst
-20    28f0add   detailed route          +10.0     n/a        +10.0  0         0     n/a               r20_mended_rtl.rst
+20    0571952   release 1.1: whole run  +5.4      0          +9.5   0         0     19,580, 48.2%     r20_mended_rtl.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
 Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
@@ -49,11 +49,13 @@ ps), not sign-off's, and its overflow and DRC are global and detailed routing's.
 run from an empty build folder at 61aab9a, brought forward to 64d24e2 (ECO files only) during
 detailed routing; its row is the ECO's own reading after the Vt swaps (setup at SS +5.0 ps, hold
 +5.2 ps, none under the 5 ps margins), not sign-off's, which had not finished when the session
-ended. Run 19 is release 1.1's release run, a whole run from an empty build folder at
+ended. Run 19 was meant as release 1.1's release run, when that release was the power and area
+recovery alone: a whole run from an empty build folder at
 dbceb2e, which went on from the ECO stage at 11c9957 after that stage's clock check was corrected;
 its row is the ECO's own reading after the Vt swaps; sign-off, as far as it had run, passed slack
 and failed electrical on eight slew pins at FF, and its build folder was lost with the machine
-before it could go on. Run 20 lays out the mended RTL from an empty
-build folder at 28f0add, at 14 threads; three earlier starts were stopped before detailed routing, and
-its WNS and hold are global route's own reading, and its DRC the router's count at the end of
-detailed routing, which ended as the working session had to land.
+before it could go on. Run 20 is release 1.1's release run: the mended RTL from an empty build folder at 28f0add, at 14
+threads, which went on in a second working session from its saved databases, with the ECO stage and
+those after it at 0571952 after an endpoint lookup had stopped the ECO; SIGNOFF PASS, and every own
+check passes. Three earlier starts were stopped before detailed routing. Its overflow is global
+route's, and its area sign-off's standard-cell area and utilization.

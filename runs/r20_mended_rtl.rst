@@ -1,8 +1,10 @@
-Run 20: the mended RTL from synthesis
-=====================================
+Run 20: the mended RTL from synthesis, release 1.1
+==================================================
 
-Run 20 lays out the RTL with the six mends of 01d0717, 9ec3eda and 2a5d765 (release notes, Known
-defects of releases 1.0 and 1.0.1): ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from an
+Run 20 is release 1.1's release run. It lays out the RTL with the six mends of 01d0717, 9ec3eda,
+2a5d765, 183f969 and 28f0add (release notes, Known defects of releases 1.0 and 1.0.1), and gave
+SIGNOFF PASS in both modes with every own check passing (Sign-off and Own checks, below).
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from an
 empty build folder on a clean clone, which lies beside the locked files so that sign-off's ``lock``
 check compares them. The flow is Run 19's, with the release 1.1 settings on by default, and one
 change: global route repairs slew to 10% under each limit (fb08602), for the eight loads that Run
@@ -32,8 +34,6 @@ The last start runs at 14 threads (``NUM_CORES=14``) in place of the 8 of every 
 that detailed routing can end within the working session; the stages repeat exactly at a fixed
 thread count, and the run is resumed at 14. A 16 GB swap file is on as a guard for detailed
 routing's memory.
-
-This record is written while the run goes on, and says at each section how far it had got.
 
 Stages
 ------
@@ -131,9 +131,11 @@ stream-out                    04:21:51         23 s
 ============================= ================ ============= ===================================
 
 The ECO read the filled database at setup -1.3 ps (5 endpoints under 5 ps) and hold +3.2 ps (6
-under 5 ps) at its corners. The leakage recovery took 167,624 cells one flavour slower in five
-tiers of slack (300 to 40 ps), taking back swaps on every path under its 10 ps margin, and
-brought the logic's leakage at the slow corner from 2.860 to 1.870 mW. The register-skew step
+under 5 ps) at its corners. The leakage recovery kept 167,624 swaps of one flavour each (a cell
+can take two, LVT to RVT to SRAM Vt) in five tiers of slack (300 to 40 ps), taking back swaps on
+every path under its 10 ps margin, and brought the block's leakage at the slow corner in its own
+power report (SRAMs, fill and taps included) from 2.860 to 1.870 mW; sign-off's power check at SS
+gives the logic 0.89 mW and the SRAMs 1.03 mW. The register-skew step
 took the spread of late arrivals at the slow corner from 111.5 to 96.0 ps with 5 clock cells, one
 clock cell more was swapped for setup, and no data-slew driver or hold swap was needed::
 
@@ -155,9 +157,120 @@ synthesis log; the stamp was set back to its 14-thread content and time, checked
 hash taken by hand, and the synthesis figures above come from the log as it stood before. The
 checks were then run with ``NUM_CORES=14``, which rebuilt nothing.
 
+Sign-off
+--------
+
+``signoff run signoff/jungfrau_ce.toml -j 14 --record`` ran from 04:21:51 to 05:12:58 (51 min) on
+the final database and gave SIGNOFF PASS, the lock check comparing the locked files (3 of 3)::
+
+    SIGNOFF PASS jungfrau_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Not applicable, by the tool's reasons: the configuration freezes nothing, the kit has no antenna
+rules (the router's own antenna check found 0 net and 0 pin violations), no rebuilt view or fault
+is listed, no macro is a hardened block, and ``record`` wrote its 14 figures to
+``runs/signoff.csv`` (committed with this record) rather than comparing them. The figures that
+the targets ask for, from ``build/signoff/jungfrau_ce/report.json``:
+
+=================================== =================================================================
+item                                Run 20
+=================================== =================================================================
+setup, ``func``                     +5.4 ps at SS (``u_angle_unit/pair_sums[116]`` to
+                                    ``g_sums[2].kept[138]``), +107.6 ps at TT, +158.2 ps at FF
+hold, both modes                    +9.5 ps at SS (bank 2's SRAM output into its read register),
+                                    +19.4 ps at TT, +10.6 ps at FF (a scan link inside the angle unit)
+setup, ``scan_shift``               +198.3 ps at SS
+data slew                           319.8 ps at SS (``g_bank[0].u_bank_port/_0718_/A``), 287.3 ps
+                                    at TT, 300.7 ps at FF; limit 320 ps; 0 pins over
+clock slew at TT                    44.39 ps on 18,925 register clock pins, limit 60 ps
+port register skew, SS              44.6 ps on ``clk`` (limit 50 ps), 4.3 ps on ``apb_clk``
+power at the workload, TT           80.73 mW, of which 54.76 mW the SRAMs'
+static IR drop, TT                  VDD 1.54% (10.8 mV at bank 4), VSS 1.20% (8.4 mV at bank 3)
+routing                             6 of 6: 0 of 140,685 nets open, 0 shorts, 0 violations
+lvs, drc                            7 of 7, 3 of 3 on the final GDS
+function                            bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, crossings 9 of
+                                    9, rtl 7 of 7, coverage 100% and 100%, mutants 29 of 30 and 19
+                                    of 20 (survivors 3 and 93)
+size                                130,532 synthesized cells, 138,997 placed, 18,955 registers
+=================================== =================================================================
+
+The fix of fb08602 held: the data slew at FF, 321.8 ps on eight loads of one net in Run 19, is
+300.7 ps here. The slew at SS, 319.8 ps against 320 ps, is as thin as release 1.0's 318.3 ps.
+
+Power and drop at each corner
+-----------------------------
+
+``make corner-power`` ran sign-off's ``power`` and ``ir`` checks at SS (05:13 to 05:28) and FF (to
+05:43) through ``signoff/jungfrau_ce_SS.toml`` and ``signoff/jungfrau_ce_FF.toml``; both passed, and
+``scripts/power_report.py`` wrote each corner's summary (``views/reports/power_ir_CORNER.rpt``)::
+
+    corner  power   logic   clock  logic leakage  VDD drop         VSS drop
+    SS      76.37   21.62   6.44   0.892          11.9 mV, 1.89%   9.3 mV, 1.47%
+    TT      80.73   25.97   7.74   0.106          10.8 mV, 1.54%   8.4 mV, 1.20%
+    FF      88.78   34.02  10.35   0.064           9.8 mV, 1.28%   7.8 mV, 1.01%
+
+(mW; the SRAMs' 54.76 mW and 1.03 mW of leakage at every corner are their typical view's, with 4
+mW a bank added.) Against release 1.0 (Runs 14 and 15) the logic draws 5.7 mW less at TT (31.7
+mW), its clock network 4.5 mW less (12.2 mW), and the logic's leakage at SS is 0.89 mW against 2.20
+mW: 0.56 mW in the 40,388 LVT cells, 0.27 mW in the 4,021 SLVT cells and 0.06 mW in the 94,588
+RVT and SRAM-Vt cells. The worst drop is at bank 4's SRAM on VDD and bank 3's on VSS at every
+corner (release 1.0: a bank clock buffer between banks 6 and 7). The maps at SS are
+``r20_ir_SS_VDD.png`` and ``r20_ir_SS_VSS.png``.
+
+.. image:: r20_ir_SS_VDD.png
+.. image:: r20_ir_SS_VSS.png
+
+``make power-classes`` (run by hand after the corner runs) splits each corner's power by class;
+at SS, of the logic's 21.6 mW without the SRAMs' fixed 4 mW a bank, the clock network's leaf
+drivers take 3.37 mW (2,047 cells), its trunk 2.19 mW (522), the registers 5.45 mW (18,925) and
+the 2,065 hold buffers 0.06 mW.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the final database, in turn:
+
+=================== ======================================================================
+check               result
+=================== ======================================================================
+views               every step passed: the abstract (outline, 643 pins on their edges, the
+                    keep-out open on M1 to M4, M9 straps 50 um apart), both netlists, the
+                    SPEF of each corner and the Liberty of each mode at each corner
+scan shift          16 of 16 chains shift a pattern on the final netlist; 15 chains of
+                    1,256 or 1,257 flip-flops on ``clk`` and one of 73, 18,918 in all
+reset check         passed
+floorplan targets   43 of 43 on the floorplan, 63 of 63 on the final database (SLVT 2.9%)
+clock tree          every corner and mode passed; register skew 90.7 ps at SS, 76.7 at TT,
+                    68.8 at FF; clock slew at the registers at most 51.9 ps at SS, 44.4 at
+                    TT; SRAM lead at FF 48.9 ps (bank 4) to 85.0 ps (bank 2)
+proofs              3 of 3
+=================== ======================================================================
+
+The checks ran first, between 04:30 and 05:40, beside sign-off and on a copy of the final database
+(``CHECKED_ODB`` outside the results folder, the views into a folder of their own), so that the
+documents could be written while the run went on; the figures above come from those runs.
+``make signoff`` then ran each of them again on the final database itself.
+
+Release check
+-------------
+
+``make release-check`` (``signoff run --release`` on the final database, eight jobs, into
+``build/jungfrau_ce/signoff_release``) ran beside the corner runs from 05:13 to 06:04::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS jungfrau_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its lock check passed 3 of 3, and ``record`` found every figure equal to the ``runs/signoff.csv``
+that the sign-off run had written. ``make release-compare`` was not run: it needs release 1.0's
+build folder, which was lost with a replaced machine.
+
 The global-routed database's placement by unit (``scripts/layout_image.tcl`` and
 ``scripts/layout_image.py``, run by hand on a copy of ``5_1_grt.odb``) is ``r20_layout_units.png``.
-The angle unit lies in two parts, on either side of lane 1, which the placer did not draw together.
+``make image`` on a copy of the final database drew a PNG byte-equal to it: the ECO only swapped
+flavours, which keep each cell's place, and its repair step added nothing, so the picture is the
+final placement too. The angle unit lies in two parts, on either side of lane 1, which the placer
+did not draw together.
+
+.. image:: r20_layout_units.png
 
 The RTL's side
 --------------
