@@ -58,6 +58,9 @@ R10  moderate  A 30 ps macro clock lead at SS shrinks to      The lead is at lea
                                                                                                            for bank 0. Run 13 (b8809fb),
                                                                                                            the final database: 69.1 to
                                                                                                            94.9 ps at FF
+                                                                                                           (release 1.0); Run 20, release
+                                                                                                           1.1's database: 48.9 to 85.0
+                                                                                                           ps at FF
 R11  moderate  Throughput quoted without the 18% allowance    Estimation in units of 864 cycles. Three     ``workload``, its
                leaves 2.4% margin for three lanes.            lanes accepted only below 14,000 measured.   ``FIGURE estimate_cycles``
 R12  moderate  B3 at x = 217 ends outside a 250 um core.      Macro positions come from the LEF width and  the flow's floorplan check and

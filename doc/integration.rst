@@ -1,17 +1,15 @@
 Jungfrau-CE integration
 =======================
 
-Jungfrau-CE is placed in the modem as one hard block of 300.2 um square. It holds 147,107 logic cells
+Jungfrau-CE is placed in the modem as one hard block of 300.2 um square. It holds 138,997 logic cells
 and eight ``fakeram7_256x256`` SRAMs, runs its core on ``clk`` at 1.0 GHz and its configuration
 registers on ``apb_clk`` at 100 MHz, and takes its power from your M8 and M9 grid. The block is
-signed off (SIGNOFF PASS), and these notes go with release 1.0 (Jungfrau-CE release 1.0).
+signed off (SIGNOFF PASS), and these notes go with release 1.1 (Jungfrau-CE release 1.1).
 
-The figures in these notes come from Run 13's final database (the routing of Run 11, the ECO and
-finish of commit b8809fb) and from the views that ``make views`` wrote from it in the same run. The
-release run, Run 14, rebuilt the block from an empty build folder on the flow of 156405d, which
-changes nothing that a stage reads, and gave the same figures at every stage, sign-off's report and
-the views' path summaries among them (``runs/r14_release.rst``). A figure from another run names
-that run. Sign-off figures are those of Run 13's whole sign-off run, which Run 14 repeats.
+The figures in these notes come from Run 20's final database, the release run of release 1.1, and
+from the views that ``make views`` wrote from it in the same run (``runs/r20_mended_rtl.rst``). A
+figure from another run names that run; release 1.0's figures (Runs 13 to 15) stand beside some of
+them for comparison.
 
 Views
 -----
@@ -70,38 +68,38 @@ rewrites it between its two marks in this file:
 =============== ========= ==== ===== ====== ==============
 port            direction bits edge  layers position (um)
 =============== ========= ==== ===== ====== ==============
-``desc_data``   input     64   west  M4, M6 88.6 to 213.7
-``desc_valid``  input     1    west  M6     117.8
-``desc_ready``  output    1    west  M6     121.4
-``fft_tvalid``  input     1    west  M4     130.1
-``fft_tready``  output    1    west  M4     130.2
-``fft_tuser``   input     9    west  M4     132.7 to 137.4
-``fft_tlast``   input     1    west  M4     136.3
-``fft_tdata``   input     256  west  M4, M6 137.9 to 212.0
-``apb_irq``     output    1    south M5     98.7
-``scan_in``     input     16   south M5, M7 98.8 to 201.4
-``apb_psel``    input     1    south M5     98.9
-``apb_prdata``  output    32   south M5     99.0 to 108.1
-``scan_out``    output    16   south M5, M7 99.2 to 201.4
-``apb_penable`` input     1    south M5     99.3
-``apb_pwdata``  input     32   south M5     99.4 to 108.0
-``apb_paddr``   input     12   south M5     99.8 to 108.7
-``apb_rst_n``   input     1    south M5     100.0
-``apb_pstrb``   input     4    south M5     101.0 to 105.1
-``apb_pslverr`` output    1    south M5     102.3
-``apb_pwrite``  input     1    south M5     104.2
-``apb_pready``  output    1    south M5     104.9
-``rst_n``       input     1    south M5     106.1
-``scan_mode``   input     1    south M5     106.3
-``apb_clk``     input     1    south M5     108.3
-``clk``         input     1    south M5     108.5
-``scan_en``     input     1    south M5     108.8
-``est_tuser``   output    50   east  M4, M6 86.2 to 99.1
-``est_tdata``   output    128  east  M4, M6 88.9 to 110.9
-``est_tid``     output    4    east  M4, M6 94.2 to 97.9
-``est_tvalid``  output    1    east  M4     96.5
-``est_tready``  input     1    east  M4     96.6
-``est_tlast``   output    1    east  M6     98.1
+``desc_data``   input     64   west  M4, M6 92.8 to 213.7
+``desc_valid``  input     1    west  M6     122.6
+``desc_ready``  output    1    west  M6     123.0
+``fft_tdata``   input     256  west  M4, M6 126.9 to 212.0
+``fft_tuser``   input     9    west  M4     128.1 to 134.6
+``fft_tready``  output    1    west  M4     133.2
+``fft_tvalid``  input     1    west  M4     133.5
+``fft_tlast``   input     1    west  M4     133.9
+``apb_prdata``  output    32   south M5     98.7 to 151.8
+``scan_out``    output    16   south M5, M7 98.9 to 201.4
+``scan_in``     input     16   south M5, M7 99.4 to 201.4
+``apb_paddr``   input     12   south M5     100.9 to 149.6
+``clk``         input     1    south M5     101.1
+``scan_en``     input     1    south M5     101.2
+``apb_clk``     input     1    south M5     139.2
+``rst_n``       input     1    south M7     140.6
+``apb_rst_n``   input     1    south M5     142.1
+``scan_mode``   input     1    south M5     142.4
+``apb_pstrb``   input     4    south M5     144.2 to 150.3
+``apb_pwdata``  input     32   south M5     144.3 to 150.5
+``apb_pready``  output    1    south M5     145.1
+``apb_psel``    input     1    south M5     148.1
+``apb_penable`` input     1    south M5     148.2
+``apb_pwrite``  input     1    south M5     148.3
+``apb_irq``     output    1    south M5     149.5
+``apb_pslverr`` output    1    south M5     151.1
+``est_tuser``   output    50   east  M4, M6 86.4 to 114.6
+``est_tdata``   output    128  east  M4, M6 90.0 to 123.3
+``est_tvalid``  output    1    east  M4     96.0
+``est_tready``  input     1    east  M4     96.1
+``est_tlast``   output    1    east  M6     99.6
+``est_tid``     output    4    east  M6     100.8 to 102.5
 =============== ========= ==== ===== ====== ==============
 
 .. pin table ends
@@ -143,62 +141,60 @@ bumps stood by rule between the M8 straps of their rail, and current ran up to 1
 next one, which was most of its VDD drop. The figures so far:
 
 ==== ========================== ============================ ==================================== ==============
-rail Run 10, routed, sign-off   Run 11, placed, estimate     Run 13, routed, sign-off, TT         limit
+rail Run 10, routed, sign-off   Run 13, routed, sign-off, TT Run 20, routed, sign-off, TT         limit
 ==== ========================== ============================ ==================================== ==============
-VDD  4.65% (32.5 mV), bank 0    1.53% (10.7 mV), bank 4      1.94% (13.6 mV), a bank clock buffer 3% per rail
-                                                             near the east banks
-VSS  2.73% (19.1 mV)            1.17% (8.2 mV), bank 3       1.47% (10.3 mV), beside it           3% per rail
+VDD  4.65% (32.5 mV), bank 0    1.94% (13.6 mV), a bank      1.54% (10.8 mV), bank 4's SRAM       3% per rail
+                                clock buffer near the east
+                                banks
+VSS  2.73% (19.1 mV)            1.47% (10.3 mV), beside it   1.20% (8.4 mV), bank 3's SRAM        3% per rail
 ==== ========================== ============================ ==================================== ==============
 
-Run 11's figures come from ``scripts/ir_placed.tcl`` on the placed database, with Run 10's power
-per instance (72.2 mW, since the clock tree and hold buffers are not yet placed), and are
-estimates. That script gave sign-off's own Run 10 figures to within 0.01 points. Run 13's are
-sign-off's ``ir`` check on the final database at the same feed points (Run 11's routed database gave
-the same figures, and so did Run 14's, the release database); the SRAMs there drop 5.7 to 10.8 mV on
-VDD.
+Each is sign-off's ``ir`` check on a final database; from Run 11 on, at the feed points above. Run
+20's is release 1.1's, whose logic draws 26.0 mW at TT against release 1.0's 31.7 mW.
 
 The drop at each corner
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's ``power`` and ``ir`` checks ran on the release database at SS and FF as well as at TT
-(Run 15, ``make corner-power``), with the same feed points, workload and SRAM power. Each corner's
+(Run 20, ``make corner-power``), with the same feed points, workload and SRAM power. Each corner's
 drop is taken against its own supply:
 
 ====== ======= =============== =============== ==================== ====================
 corner supply  VDD drop        VSS drop        left to you, VDD     left to you, VSS
 ====== ======= =============== =============== ==================== ====================
-SS     0.63 V  13.2 mV, 2.10%  10.0 mV, 1.59%  0.90 points, 5.7 mV  1.41 points, 8.9 mV
-TT     0.70 V  13.6 mV, 1.94%  10.3 mV, 1.47%  1.06 points, 7.4 mV  1.53 points, 10.7 mV
-FF     0.77 V  15.0 mV, 1.95%  11.7 mV, 1.52%  1.05 points, 8.1 mV  1.48 points, 11.4 mV
+SS     0.63 V  11.9 mV, 1.89%  9.3 mV, 1.47%   1.11 points, 7.0 mV  1.53 points, 9.6 mV
+TT     0.70 V  10.8 mV, 1.54%  8.4 mV, 1.20%   1.46 points, 10.2 mV 1.80 points, 12.6 mV
+FF     0.77 V  9.8 mV, 1.28%   7.8 mV, 1.01%   1.72 points, 13.2 mV 1.99 points, 15.3 mV
 ====== ======= =============== =============== ==================== ====================
 
-The worst point is the same at every corner: a bank clock buffer between banks 6 and 7 at the north
-edge, 28 um from the nearest VDD feed point. These drops are the block's alone, from ideal feed
-points. Your grid's drop to those points adds to them, because the drops of the levels add, and the
-specification's 3% must be shared between the levels at each corner. The block leaves you the least
-at SS: 0.90 points of VDD (5.7 mV) and 1.41 of VSS. The SRAMs' power is the same at every corner,
-so their current against the lowest supply makes SS the tightest corner, although its drop in mV is
-the lowest.
+The worst points are the same at every corner: on VDD bank 4's SRAM at the west edge, 21.6 um from
+the nearest VDD feed point, and on VSS bank 3's SRAM at the east edge, 19.8 um from the nearest VSS
+feed point. These drops are the block's alone, from ideal feed points. Your grid's drop to those
+points adds to them, because the drops of the levels add, and the specification's 3% must be shared
+between the levels at each corner. The block leaves you the least at SS: 1.11 points of VDD (7.0 mV)
+and 1.53 of VSS (release 1.0: 0.90 and 1.41). The SRAMs' power is the same at every corner, so their
+current against the lowest supply makes SS the tightest corner.
 
 Power
 ~~~~~
 
 The power behind these figures is an estimate. Each SRAM was given the 4 mW a bank assumed for the
-drop analysis on top of its own power from the typical-only SRAM Liberty, so the SRAMs' 54.7 mW is the
-same at every corner. On the testbench's sustained workload (sign-off's power check, Run 15 at SS and
-FF, Run 14 at TT):
+drop analysis on top of its own power from the typical-only SRAM Liberty, so the SRAMs' 54.8 mW is the
+same at every corner. On the testbench's sustained workload (sign-off's power check, Run 20 at each
+corner):
 
 ====== ======== ======== ========= ======= ======= ============= ===============
 corner total    logic    internal  switch. clock   logic leakage SRAM leakage
 ====== ======== ======== ========= ======= ======= ============= ===============
-SS     82.9 mW  28.1 mW  38.8 mW   8.8 mW  10.5 mW 2.20 mW       1.03 mW
-TT     86.4 mW  31.7 mW  41.8 mW   11.3 mW 12.2 mW 0.25 mW       1.03 mW
-FF     97.3 mW  42.5 mW  49.5 mW   14.6 mW 16.8 mW 0.14 mW       1.03 mW
+SS     76.4 mW  21.6 mW  34.0 mW   8.4 mW  6.4 mW  0.89 mW       1.03 mW
+TT     80.7 mW  26.0 mW  36.8 mW   10.8 mW 7.7 mW  0.11 mW       1.03 mW
+FF     88.8 mW  34.0 mW  41.9 mW   13.8 mW 10.3 mW 0.06 mW       1.03 mW
 ====== ======== ======== ========= ======= ======= ============= ===============
 
 Logic is the total less the SRAMs. The logic's leakage at SS and 100 C, the figure for a standby
-budget, is 2.20 mW: 1.79 mW in the 141,084 LVT cells and 0.40 mW in the 5,970 SLVT cells. The SRAMs'
-leakage is their typical view's at every corner, and real SRAM leakage at 100 C would be higher.
+budget, is 0.89 mW (release 1.0: 2.20 mW): 0.56 mW in the 40,388 LVT cells, 0.27 mW in the 4,021
+SLVT cells, and 0.06 mW in the 94,588 RVT and SRAM-Vt cells. The SRAMs' leakage is their typical
+view's at every corner, and real SRAM leakage at 100 C would be higher.
 ``views/reports/power_ir_CORNER.rpt`` gives every figure of each corner, and ``views/reports/ir_CORNER``
 its drop maps.
 
@@ -212,29 +208,29 @@ drop its hold check. Do not balance the two trees against each other.
 
 Each clock enters at its south pin and has its own tree inside the block. The insertion delays
 below are the clock's arrival at the register clock pins, midway between early and late, counted
-from the clock pin, on the final database with sign-off's parasitics (``make clock-tree``, Run 13,
-b8809fb). The skew is the difference between the latest and the earliest register; the eight SRAMs
+from the clock pin, on the final database with sign-off's parasitics (``make clock-tree``, Run 20).
+The skew is the difference between the latest and the earliest register; the eight SRAMs
 are not registers here, since their clocks are taken early on purpose, so that the SRAMs' hold needs
 no buffers on their inputs (Jungfrau-CE specification, Clocks, scan and clock gating). Each SRAM's
-clock leads its bank's earliest register by 69.1 ps at least at FF. Both modes give the same
-figures.
+clock leads its bank's earliest register by 48.9 ps at least at FF (bank 4; 85.0 ps for bank 2).
+Both modes give the same figures.
 
 ====== ======== ========= ============= ============== ============= ========== ==================
 corner clock    registers earliest (ps) mean (ps)      latest (ps)   skew (ps)  SRAM clocks (ps)
 ====== ======== ========= ============= ============== ============= ========== ==================
-SS     clk      18,506    451.6         490.9          539.8         88.2       323.0 to 337.9
-TT     clk      18,506    347.6         378.0          423.8         76.2       255.0 to 268.6
-FF     clk      18,506    286.5         313.8          360.9         74.4       215.9 to 229.0
-SS     apb_clk  77        139.4         142.6          144.4         5.0        none
-TT     apb_clk  77        103.3         107.4          109.7         6.4        none
-FF     apb_clk  77        82.7          87.5           90.0          7.3        none
+SS     clk      18,848    379.8         409.4          470.5         90.7       217.9 to 304.2
+TT     clk      18,848    287.0         312.1          363.7         76.7       174.3 to 238.9
+FF     clk      18,848    234.3         257.0          303.2         68.8       149.6 to 202.6
+SS     apb_clk  77        117.1         121.3          125.9         8.8        none
+TT     apb_clk  77        87.2          90.2           94.4          7.2        none
+FF     apb_clk  77        70.1          72.4           76.5          6.4        none
 ====== ======== ========= ============= ============== ============= ========== ==================
 
-Sign-off's own measure of the clock skew on the same run is 88.2 ps, and its port registers lie
-within 27.4 ps of the mean at SS in the functional mode (44.5 ps in the shift mode, whose bound is
-500 ps). The Liberty views carry the insertion delay as the
-clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``, so that your tree builder can
-balance your registers against the block's.
+The mean counts the eight SRAM clock pins with the registers.
+Sign-off's own measure of the clock skew on the same run is 90.7 ps, and its port registers lie
+within 44.6 ps of the mean at SS in the functional mode (limit 50 ps). The Liberty views carry the
+insertion delay as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``, so that your
+tree builder can balance your registers against the block's.
 
 Port budgets
 ------------
@@ -263,27 +259,31 @@ scan chain 15       ``scan_in[15]``, ``scan_out[15]``       ``apb_clk`` 4 ns    
 scan shift both clocks run at 10 ns, and every port has 4 ns each way against its own clock
 (``scan_in[15]``, ``scan_out[15]`` and APB against ``apb_clk``, all others against ``clk``).
 
-The worst slack at each interface, in the functional mode, with these budgets:
+The worst slack at each interface, in the functional mode, with these budgets (``make views``,
+Run 20):
 
 =================================== ================ ================ ===============================================
 interface                           setup at SS (ps) hold at FF (ps)  worst endpoint
 =================================== ================ ================ ===============================================
-``fft_`` inputs                     +196.2           +5.5             extractor input register
-``fft_tready``                      +291.3           +94.4            port
-``desc_`` inputs                    +251.7           +5.9             descriptor queue input register
-``desc_ready``                      +374.6           +80.0            port
-``est_tready``                      +22.2            +58.6            ``est_`` output register load enable (setup)
-``est_`` outputs                    +196.6           +52.4            port
-APB inputs                          +5,397.1         +10.0            APB registers
-APB outputs                         +5,811.8         +48.0            port
-``scan_in``                         +259.0           +8.6             scan input of the first flip-flop
-resets into their synchronizers     +907.0           none             core reset synchronizer
+``fft_`` inputs                     +11.6            +40.2            extractor input register
+``fft_tready``                      +41.2            +159.2           port
+``desc_`` inputs                    +49.1            +34.6            descriptor queue input register
+``desc_ready``                      +209.8           +123.3           port
+``est_tready``                      +6.1             +67.5            ``est_`` output register load enable (setup)
+``est_`` outputs                    +11.7            +74.7            port
+APB inputs                          +4,894.5         +27.3            APB registers
+APB outputs                         +5,706.7         +74.0            port
+``scan_in``                         +41.0            +34.4            scan input of the first flip-flop
+resets into their synchronizers     +873.3           none             core reset synchronizer
 =================================== ================ ================ ===============================================
 
 ``est_tready`` is the tightest setup, because it drives the load enable of the ``est_`` output
-register within the cycle. The FFT and descriptor inputs keep about 5 ps of hold at FF, the ECO
-stage's margin: budget no less than the constraints' 0 ps minimum input delay at the top.
-The views' ``reports/timing_summary.rpt`` gives every group, both modes, and the endpoints.
+register within the cycle. The ECO stage's leakage recovery slows every cell with slack to spare,
+the port paths' among them, until a path comes within 10 ps of its margin, so the ``fft_`` and
+``est_`` interfaces keep only about 10 ps of setup at SS: budget no more than the constraints'
+input and output delays at the top. Hold keeps 27 ps or more at FF at every interface (release
+1.0: about 5 ps at the FFT and descriptor inputs). The views' ``reports/timing_summary.rpt`` gives
+every group, both modes, and the endpoints.
 
 Timing views
 ------------
@@ -342,7 +342,7 @@ Scan
 
 Every flip-flop but the synchronizers' first stages is a scan flip-flop on one of 16 chains. Chains
 0 to 14 shift on ``clk`` and chain 15 on ``apb_clk``, and no chain mixes clocks. Shift runs at
-100 MHz on both clocks. The lengths below were counted from Run 13's final database by the chain
+100 MHz on both clocks. The lengths below were counted from Run 20's final database by the chain
 tracer of the scan shift test (``tests/scan_shift/scan_chains.tcl``), which follows each chain from
 ``scan_in`` to ``scan_out``. The ASAP7 scan flip-flop has only an inverting output, so a
 chain with an odd number of stages returns its data inverted at ``scan_out``.
@@ -350,12 +350,12 @@ chain with an odd number of stages returns its data inverted at ``scan_out``.
 ================================== =========== ================ =====================
 chains                             clock       flip-flops each  data at ``scan_out``
 ================================== =========== ================ =====================
-0, 2, 4, 6, 8, 10, 12              ``clk``     1,233            inverted
-1, 3, 5, 7, 9, 11, 13, 14          ``clk``     1,234            as shifted in
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13    ``clk``     1,256            as shifted in
+2, 5, 8, 11, 14                    ``clk``     1,257            inverted
 15                                 ``apb_clk`` 73               inverted
 ================================== =========== ================ =====================
 
-The 16 chains hold 18,576 scan flip-flops, and none is left off a chain.
+The 16 chains hold 18,918 scan flip-flops, and none is left off a chain.
 
 ``scan_en`` is the shift enable and also the test enable of every clock gate. ``scan_mode`` routes
 ``rst_n`` and ``apb_rst_n`` around their synchronizers to every synchronous reset, so that the tester
@@ -373,23 +373,25 @@ Sign-off's functional comparison holds both at 0 as well. Tie them to 0 in the m
 Threshold flavours
 ------------------
 
-The logic cells of Run 13's final database by flavour. Taps, fill and decap (264,076 cells) and the
-eight SRAMs are not counted.
+The logic cells of Run 20's final database by flavour (the placed-design check of ``make
+check-floorplan``). Taps, fill and decap (270,095 cells) and the eight SRAMs are not counted.
 
 ============ ========= ===========
 flavour      cells     share
 ============ ========= ===========
-LVT          141,084   95.91%
-SLVT         5,970     4.06%
-RVT          47        0.03%
-SRAM Vt      6         less than 0.01%
-all logic    147,107
+LVT          40,388    29.06%
+SLVT         4,021     2.89%
+RVT          21,841    15.71%
+SRAM Vt      72,747    52.34%
+all logic    138,997
 ============ ========= ===========
 
-The specification allows at most 25% SLVT. Synthesis and the repairs map to LVT and SLVT. The RVT
-and SRAM-Vt cells are those that the ECO stage moved to slower flavours: data-path cells of hold
-misses, hold buffers first, and two clock leaf buffers at the early end of the register spread. It
-moved two leaf buffers at the late end and two data-slew drivers to SLVT.
+The specification allows at most 25% SLVT. Synthesis and the repairs map to LVT and SLVT. The ECO
+stage's leakage recovery then takes every cell with setup slack to spare one flavour slower, in
+tiers from 300 to 40 ps of slack, and takes a swap back wherever a path falls under 10 ps: the RVT
+and SRAM-Vt cells are those. The block's leakage at SS in the ECO's own power report, SRAMs, fill and
+taps included, fell from 2.860 to 1.870 mW; sign-off's power check gives the logic 0.89 mW at SS
+(Power, above). The ECO's register-skew step moved five clock cells, and one more for setup.
 
 What was not checked
 --------------------

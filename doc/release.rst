@@ -2,18 +2,19 @@ Jungfrau-CE releases
 ====================
 
 Jungfrau-CE is the sidelink multi-transmitter channel estimator as one flat ASAP7 block. Release
-1.0.1 is the current release; its layout and its sign-off are release 1.0's, and it adds reports of
-that layout. Each figure here names the run that made it.
+1.1 is the current release: the RTL with six defects of releases 1.0 and 1.0.1 mended, laid out from
+synthesis with the power and area recovery, in Run 20. Release 1.0.1's layout and sign-off are
+release 1.0's, with reports of that layout added. Each figure here names the run that made it.
 
 Known defects of releases 1.0 and 1.0.1
 ----------------------------------------
 
 Releases 1.0 and 1.0.1 are built from the RTL of 156405d, which has the defects below. Each is seen at
 the ports with legal input, and each is mended on main with a bench test that fails on the released
-RTL. No layout of the mended RTL is signed off yet, so no release holds the mends.
+RTL. Release 1.1 holds the mends.
 
 ============================================== ==========================================================
-defect in releases 1.0 and 1.0.1               mend on main
+defect in releases 1.0 and 1.0.1               mend in release 1.1
 ============================================== ==========================================================
 descriptors of a slot whose mark waits for a   they wait at the head of the queue until the slot is
 half are dropped as late, the slot is never    handed to estimation (Jungfrau-CE specification,
@@ -31,6 +32,90 @@ after a ``POOL`` write
 with five or six lanes, a lone transmitter's   at most 20 cycles at every lane count from three to six;
 offset loop takes 21 or 22 cycles              releases 1.0 and 1.0.1 have three lanes, where it takes 19
 ============================================== ==========================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is tag ``v1.1``. Its database is made by Run 20 (``runs/r20_mended_rtl.rst``): ``make
+signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from an empty build folder on a clean clone beside the
+locked files. It gave SIGNOFF PASS at ``jungfrau_ce`` in both modes at SS, TT and FF, with 28 checks
+passing and lock 3 of 3, and every one of the project's own checks passed on the same database.
+
+What is new against release 1.0.1:
+
+- **The six mends** above: RTL of 01d0717, 9ec3eda, 2a5d765, 183f969 and 28f0add, the bench tests
+  that fail on the released RTL (``held_mark``, ``pool_symbol_count_check``,
+  ``cfg_state_after_pool_write_check``, ``status_after_core_reset_sweep``, ``make offset-loop`` at
+  ``LANES`` 3 to 6), and the specification's and interface's rows. For integration, ``rst_n``
+  must now be held low for at least 6 ``apb_clk`` cycles (Jungfrau-CE integration, Resets).
+- **The power and area recovery** that Runs 16 to 19 measured, on by default since 838c8b9 and
+  788d1ab: the tree stage sizes clock buffers to their loads and orders the scan chains again by
+  the tree's branches, and the ECO stage takes cells with slack to slower Vt flavours. The final
+  database holds 2,065 hold buffers (release 1.0: 12,436) and 138,997 logic cells (147,107).
+- **Flow.** The floorplan gives the frozen die and core as areas (12d7bb6), so that a new netlist
+  keeps the outline; global route repairs slew to 10% under each limit (fb08602); the ECO finds an
+  endpoint that is an output port (0571952).
+
+How Run 20 departs from the release process below: it ran at 14 threads, not 8, so that detailed
+routing (1 h 56 min) fitted a working session; it went on over two sessions from its saved
+databases; and its first ECO attempt stopped on the endpoint lookup, so that the stages from the
+ECO on ran at 0571952 and those before at 28f0add, whose flow files for those stages are the same.
+The tag's commit changes only documents and records from 0571952.
+
+Results
+~~~~~~~
+
+===================== =========================================================== ===============
+figure                value                                                       run
+===================== =========================================================== ===============
+setup, ``clk``        +5.4 ps at SS, +107.6 ps at TT, +158.2 ps at FF              Run 20
+hold                  +9.5 ps at SS, +19.4 ps at TT, +10.6 ps at FF                Run 20
+scan shift            setup +198.3 ps at SS, hold +9.5 ps at SS                    Run 20
+clock slew            44.4 ps at TT, limit 60 ps                                  Run 20
+register skew, clk    90.7 ps at SS, 76.7 ps at TT, 68.8 ps at FF, target 100 ps  Run 20
+SRAM clock lead       48.9 ps at FF at least, target 30 ps                        Run 20
+data slew             319.8 ps at SS, 300.7 ps at FF, limit 320 ps                Run 20
+static IR drop        VDD 1.89% at SS, 1.54% at TT, 1.28% at FF; VSS 1.47%,       Run 20
+                      1.20%, 1.01%; limit 3% a rail at each corner
+power at the workload 76.4 mW at SS, 80.7 mW at TT, 88.8 mW at FF, an estimate:   Run 20
+                      the SRAM Liberty is typical only, and 4 mW a bank is added
+logic leakage         0.89 mW at SS and 100 C (release 1.0: 2.20 mW)               Run 20
+routing               6 of 6; 1,343,071 um of signal wire on M2 to M7             Run 20
+lvs and drc           7 of 7 and 3 of 3 on the final GDS                          Run 20
+function              bench 16 of 16, equiv 6 of 6, crossings 9 of 9, gatesim 24  Run 20
+                      of 24, rtl 7 of 7; ``make offset-loop`` 4 of 4
+size                  138,997 placed cells and 8 SRAMs on a 300.2 um square die   Run 20
+release bars          SIGNOFF PASS with ``--release``, 29 checks, lock 3 of 3,     Run 20
+                      record 16 of 16
+===================== =========================================================== ===============
+
+Open items
+~~~~~~~~~~
+
+No check stands open against release 1.1, and none is waived. These are weak or were not run:
+
+============================ ==============================================================================
+item                         what and why
+============================ ==============================================================================
+thin margins                 setup +5.4 ps at SS, data slew 319.8 ps against 320 ps at SS
+offset loop                  20 of the requirements' 20 cycles with five or six lanes reporting together
+                             (the block has three lanes, where it takes at most 19)
+routing memory               detailed routing peaked at 48.9 GB at 14 threads with 0.73 GB left and 659
+                             MB of a swap file in use
+comparison with release 1.0  ``make release-compare`` needs release 1.0's build folder, which was lost
+                             with a replaced machine; the figures above are set against release 1.0's by
+                             hand from the records
+whole rebuild at ``v1.1``    not run in one stretch: Run 20 is the only run of this database
+estimates                    every power and drop figure rests on the typical-only SRAM Liberty
+============================ ==============================================================================
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean clone of ``v1.1`` beside the locked files, with an empty build folder: ``make signoff
+NUM_CORES=14`` (Run 20's stages took about 5 h 50 min with sign-off, corner power and the own
+checks; a flat run needs about 49 GB at its peak), then ``make release-check``. The stages repeat
+exactly at a fixed thread count, so the thread count must be 14 to give Run 20's database.
 
 Release 1.0.1
 -------------
@@ -105,7 +190,8 @@ Making a release
 
 From release 1.0.1 on, a release run is a clean clone of the release commit that lies beside the
 locked files, so that sign-off's ``lock`` check compares them, with an empty build folder:
-``make signoff NUM_CORES=8`` (sign-off, the power and drop at SS and FF, and every own check), then
+``make signoff`` at the release's thread count, ``NUM_CORES=8`` up to release 1.0.1 and 14 from
+release 1.1 (sign-off, the power and drop at SS and FF, and every own check), then
 ``make release-check`` (``signoff run --release`` on the same database) and ``make power-classes``.
 Its record shows the lock check's lines and the release bars' verdict. The last two targets came
 after tag ``v1.0.1``, whose release check Run 15 ran by hand with the same command.

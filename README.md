@@ -6,36 +6,30 @@ SRAM bank, and runs a pool of estimator lanes that descramble each transmitter's
 remove its timing and frequency offsets, and interpolate the channel over its subchannels. It is one flat
 ASAP7 block with eight `fakeram7_256x256` banks, a 1.0 GHz core clock and a 100 MHz APB clock.
 
-![Final placement of Run 14, the release run, by unit](runs/r14_layout_units.png)
+![Final placement of Run 20, the release 1.1 run, by unit](runs/r20_layout_units.png)
 
-Release 1.0.1 (tag `v1.0.1`) is the current release and the last layout signed off. Release 1.0's
-release run (Run 14), a whole `make signoff` from an empty build folder on a clean clone of commit
-156405d, gave SIGNOFF PASS at `jungfrau_ce` in both modes, and every one of the project's own checks
-passed on the same database (`runs/r14_release.rst`). Release 1.0.1 adds power and static IR at SS,
-TT and FF, the worst paths and the tool's release bars, all read on that database (Run 15,
-`doc/release.rst`). Its margins are thin: +5.1 ps of setup at SS, +5.2 ps of hold at FF and data
-slew 318.3 ps against 320 ps. The table below gives its figures, and the picture is its final
-placement, its 147,107 logic cells coloured by unit.
+Release 1.1 (tag `v1.1`) is the current release and the layout that is handed off. Its RTL mends
+six defects that releases 1.0 and 1.0.1 show at the ports: descriptors and configuration of a slot
+whose mark waits for a half, a `POOL` mask of 10 to 12 symbols that is taken, `CFG_STATE[0]` read
+right after a write, and the offset loop at five and six lanes; and the specification now asks a
+core reset of at least 6 `apb_clk` cycles, which the status handshake needs (`doc/release.rst`,
+Known defects of releases 1.0 and 1.0.1). Each mend has a bench test that fails on the released
+RTL.
 
-**Main is not signed off.** Its RTL mends six defects that releases 1.0 and 1.0.1 show at the ports:
-descriptors and configuration of a slot whose mark waits for a half, a `POOL` mask of 10 to 12
-symbols that is taken, `CFG_STATE[0]` read right after a write, and the offset loop at five and six
-lanes; and the specification now asks a core reset of at least 6 `apb_clk` cycles, which the status
-handshake needs (`doc/release.rst`, Known defects). Each mend has a bench test that fails on the
-released RTL. The mended RTL is laid out again from synthesis in Run 20 (`runs/r20_mended_rtl.rst`),
-with the flow's current settings on the frozen outline: it met the tree stage's and global route's
-setup and hold margins (+10.0 ps each at global route, 0 overflow, 1,575 hold buffers), and its
-detailed routing ended with 0 violations (1,343,071 um of wire) as the working session had to land,
-so its fill, extraction, ECO, finish and sign-off are still to run. Until a whole run of it gives SIGNOFF PASS, the
-hand-off is release 1.0.1's, with those defects.
+Run 20 laid the mended RTL out from synthesis on the frozen outline: `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record` from an empty build folder on a clean clone beside the locked files gave
+SIGNOFF PASS at `jungfrau_ce` in both modes (28 checks, lock 3 of 3), and every one of the
+project's own checks passed on the same database (`runs/r20_mended_rtl.rst`). The run went on over
+two working sessions from its saved databases, and its stages from the ECO on ran at 0571952, which
+mends an endpoint lookup that had stopped the ECO. It carries the power and area recovery that Runs
+16 to 19 measured: 2,065 hold buffers in the final database (release 1.0: 12,436), the logic's leakage
+at SS 0.89 mW (release 1.0: 2.20 mW), and 80.7 mW at the workload at TT (release 1.0: 86.4 mW), each
+from sign-off's power check. Its margins are thin: +5.4 ps of setup at SS, +9.5 ps of hold (at SS; +10.6
+ps at FF) and data slew 319.8 ps against 320 ps. The table below gives its figures, and the picture
+is its final placement, its 138,997 logic cells coloured by unit.
 
-Work towards release 1.1, a power and area recovery, stopped where Run 19 left it
-(`runs/r19_release.rst`). With the clock tree sized by level, the scan chains ordered again by the
-tree's branches and a leakage recovery in the ECO, that run routed with 1,454 hold buffers (release
-1.0: 12,436), and its sign-off passed slack in both modes at every corner but failed electrical on
-eight loads of one net at FF (321.8 ps against 320 ps). Runs 16 to 18 measured and tried each
-change (`runs/index.rst`). Those settings are the flow's defaults since 838c8b9 and 788d1ab, and
-Run 20 uses them, with a slew margin of 10% at global route for that miss (fb08602).
+Release 1.0.1 (tag `v1.0.1`), release 1.0's layout of Run 14 with reports added in Run 15, has
+those six defects and is kept for reference (`doc/release.rst`).
 
 ## RTL freeze
 
@@ -45,41 +39,43 @@ routing (Run 09). The outline that the 46% utilization gives is fixed for the re
 300.2 um square, core 295.9 x 295.7 um (aspect ratio 1.00), utilization 46.4% at the floorplan (Run 06).
 Since 12d7bb6 the flow gives it as the die and core areas, so that a later netlist keeps it.
 
-The sign-off checks of the RTL's side pass on the final netlist in the whole runs of Runs 09 and 10:
+The sign-off checks of the RTL's side passed on the final netlist in the whole runs of Runs 09 and 10:
 size, structure (with the twelve `apb_prdata` bits that no register has listed as constant outputs),
 equiv (6 of 6), crossings (9 of 9), gatesim (22 of 22), rtl (7 of 7), bench (15 of 15), coverage and
 mutants. After the freeze the RTL changed once, for the six mends above (01d0717, 9ec3eda and
 2a5d765, with the angle unit's two pipeline steps of 183f969 and 28f0add, which keep its sums within
-the period), and they need a new layout from synthesis on the same outline (Run 20). The size, three times
-the plan's 50,000 cells, is what the block costs in routing time: detailed routing alone takes most
-of a working session.
+the period). Run 20 laid that RTL out from synthesis on the same outline: 130,532 synthesized cells,
+138,997 logic cells in the final database, and the same checks pass on its final netlist (equiv 6
+of 6, crossings 9 of 9, gatesim 24 of 24, rtl 7 of 7, bench 16 of 16). The size, nearly three
+times the plan's 50,000 cells, is what the block costs in routing time: detailed routing alone took
+1 h 56 min at 14 threads in Run 20.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst setup slack +5.1 ps at SS, +128.8 ps at TT, +179.9 ps at FF, sign-off's extraction of the final database, both modes (Run 10: +1.2 ps at SS) | Run 14 (release), 156405d |
-| hold at FF, 8 ps uncertainty | no negative slack | +5.2 ps at FF (a scan link from lane 1 into the angle unit), +8.4 ps at SS, +12.2 ps at TT, both modes; the ECO stage keeps 5 ps and read the same parasitics and port budgets as sign-off (Run 10: -1.0 ps on `desc_data[35]`) | Run 14 (release), 156405d |
-| clock slew at register clock pins | at most 60 ps at TT | 36.0 ps at TT on 18,583 pins, none over, and at most 38.5 ps at SS (Run 10: 60.6 ps on 5 pins) | Run 14 (release), 156405d |
-| register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | 88.2 ps over 18,506 registers at SS (451.6 to 539.8 ps), 76.2 ps at TT, 74.4 ps at FF (`make clock-tree`, sign-off's parasitics), after the ECO's register-skew step (Run 11: 100.5 ps at SS); sign-off's own bound on port registers passes, 27.4 ps at SS; Run 10: 130.9 ps at SS | Run 14 (release), 156405d |
-| SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 69.1 ps (bank 0) to 94.9 ps (bank 1) at FF (Run 11: 65.8 ps for bank 2; Run 10: 23.5 ps for bank 0) | Run 14 (release), 156405d |
-| global routing | no overflow | 0 overflow, 20.9% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins with 1,636 hold buffers (Run 11 the same). The final database holds 12,436 hold buffers: 10,800 from the tree stage, whose log line gives only its last pass's 957, and these 1,636 (counted in Run 15; records up to Run 14 gave 2,593) | Run 14 (release), 156405d; count Run 15 |
+| core clock `clk` at SS (0.63 V, 100 C) | 1.000 ns, 30 ps setup uncertainty, 5% OCV | worst setup slack +5.4 ps at SS (the angle unit's pair sums into its sum table), +107.6 ps at TT, +158.2 ps at FF, sign-off's extraction of the final database, both modes; release 1.0: +5.1 ps at SS (Run 14) | Run 20 (release 1.1), 28f0add and 0571952 |
+| hold at FF, 8 ps uncertainty | no negative slack | +10.6 ps at FF (a scan link inside the angle unit), +9.5 ps at SS (bank 2's SRAM output into its read register), +19.4 ps at TT, both modes; the ECO stage keeps 5 ps and reads the same parasitics and port budgets as sign-off; release 1.0: +5.2 ps at FF (Run 14) | Run 20 (release 1.1), 28f0add and 0571952 |
+| clock slew at register clock pins | at most 60 ps at TT | 44.4 ps at TT on 18,925 pins, none over (sign-off's clocks check), and at most 51.9 ps at SS (`make clock-tree`); release 1.0: 36.0 ps at TT | Run 20 (release 1.1), 28f0add and 0571952 |
+| register clock skew | within 5% of the period of the mean (the specification's bound for port registers), so 100 ps | 90.7 ps over 18,848 registers at SS (379.8 to 470.5 ps), 76.7 ps at TT, 68.8 ps at FF (`make clock-tree`, sign-off's parasitics), after the ECO's register-skew step (111.5 to 96.0 ps in its own reading); sign-off's own bound on port registers passes, 44.6 ps at SS against 50; release 1.0: 88.2 ps at SS | Run 20 (release 1.1), 28f0add and 0571952 |
+| SRAM clock lead at FF (design review R10) | at least 30 ps ahead of the bank registers | 48.9 ps (bank 4) to 85.0 ps (bank 2) at FF; release 1.0: 69.1 ps at least | Run 20 (release 1.1), 28f0add and 0571952 |
+| global routing | no overflow | 0 overflow, 21.58% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins. The final database holds 2,065 hold buffers, counted by name (release 1.0: 12,436) | Run 20 (release 1.1), 28f0add and 0571952 |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends) | bench, c012b4d and 28f0add |
-| function | bit-exact to the reference model | 12 of 12 bench runs pass on main's mended RTL (16 of 16 items), and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | bench, 28f0add (CI rehearsal); c012b4d |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20 | 28f0add (CI rehearsal); Run 12, 0c52426 |
+| function | bit-exact to the reference model | 12 of 12 bench runs pass on the mended RTL (16 of 16 items) in sign-off's bench, gatesim 24 of 24 on the final netlist, and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | Run 20 (release 1.1), 28f0add and 0571952; 28f0add (CI rehearsal) |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20 | Run 20 (release 1.1), 28f0add and 0571952; Run 12, 0c52426 |
 | coverage | 90% of lines and branches | 100% and 100% | Run 02, 9918150 |
-| size | about 50,000 placed cells | 130,696 placed cells with `LANES` = 3 | Run 06, 8f19afb |
-| outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.4% | Run 06, 8f19afb |
-| keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, blockages on M1 to M4 | Run 06, 8f19afb |
-| pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 06, 8f19afb |
-| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,233 or 1,234 flip-flops and one of 73; `make scan-shift` shifts a pattern through all 16 on the final netlist (16 of 16) | Run 06, 8f19afb; Run 14 (release), 156405d |
-| SLVT share | at most 25% of cells | 4.1% of 147,107 logic cells (5,970 SLVT; fill, decap and tap left out) | Run 14 (release), 156405d |
-| routing layers | signals on M1 to M7, M8 and M9 for power | 1,302,403 um of signal wire on M2 to M7 (M3 431,401 um, M4 270,752, M2 244,048, M5 175,423, M6 150,649, M7 30,129), none on M1, M8 or M9; 0 router violations after 6 iterations; sign-off's routing check 6 of 6 | Run 14 (release), 156405d |
-| static IR drop | 3% per rail at every corner, 4 mW per SRAM | sign-off's `ir` at the 36 feed points of each rail, against each corner's supply: VDD 2.10% (13.2 mV of 0.63 V) at SS, 1.94% (13.6 mV) at TT, 1.95% (15.0 mV of 0.77 V) at FF; VSS 1.59%, 1.47% and 1.52%; worst at a bank clock buffer between banks 6 and 7 at every corner. The top is left 0.90 points of VDD at SS, 1.06 at TT and 1.05 at FF (`doc/integration.rst`). Maps `runs/r15_ir_SS_VDD.png` and the rest; TT `runs/r11_ir_VDD.png`, `runs/r11_ir_VSS.png`, which Run 14's database redraws byte for byte | Run 15 (SS, FF) and Run 14 (TT), 156405d |
-| power at the workload | none; an estimate for integration | 82.9 mW at SS, 86.4 mW at TT, 97.3 mW at FF, of which 54.7 mW the SRAMs' at every corner (their typical-only Liberty plus 4 mW a bank) and 28.1, 31.7 and 42.5 mW the logic's; logic leakage 2.20 mW at SS and 100 C (LVT 1.79, SLVT 0.40), 0.25 mW at TT. Every figure rests on the typical-only SRAM Liberty and is an estimate | Run 15 (SS, FF) and Run 14 (TT), 156405d |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass in both modes at SS, TT and FF (the lock check had nothing to compare in the release clone, and `signoff lock` passes in the working checkout; Run 13: 28 with lock), lvs 7 of 7 and drc 3 of 3 on the final GDS among them. Own checks on the same database all pass: scan shift 16 of 16, the reset check, floorplan targets 43 of 43, placed targets 63 of 63, the clock-tree report at SS, TT and FF in both modes, the views and the proofs (3 of 3). From a clean clone beside the locked files, `signoff run --release` on the same database: SIGNOFF PASS, 29 checks with lock 3 of 3 and record 16 of 16 (Run 15) | Run 14 (release), 156405d; release check Run 15 |
+| size | about 50,000 placed cells | 138,997 logic cells in the final database with `LANES` = 3 (130,532 synthesized); release 1.0: 147,107 | Run 20 (release 1.1), 28f0add and 0571952 |
+| outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.38% at the floorplan (frozen since Run 06, given as die and core areas since 12d7bb6) | Run 20 (release 1.1), 28f0add and 0571952 |
+| keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, a hard placement blockage and obstructions on M1 to M4 | Run 20 (release 1.1), 28f0add and 0571952 |
+| pin edges | FFT and descriptors west, estimates east, APB and scan south | 643 ports, none on a wrong edge | Run 20 (release 1.1), 28f0add and 0571952 |
+| scan | 16 chains, 15 on `clk`, one on `apb_clk` | 15 chains of 1,256 or 1,257 flip-flops and one of 73, 18,918 in all and none off a chain; `make scan-shift` shifts a pattern through all 16 on the final netlist (16 of 16) | Run 20 (release 1.1), 28f0add and 0571952 |
+| SLVT share | at most 25% of cells | 2.9% of 138,997 logic cells (4,021 SLVT; LVT 40,388, RVT 21,841, SRAM Vt 72,747 after the ECO's leakage recovery; fill, decap and tap left out) | Run 20 (release 1.1), 28f0add and 0571952 |
+| routing layers | signals on M1 to M7, M8 and M9 for power | 1,343,071 um of signal wire on M2 to M7 (M3 458,731 um, M4 294,660, M2 248,404, M5 175,128, M6 145,575, M7 20,573), none on M1, M8 or M9; 0 router violations after 8 iterations; sign-off's routing check 6 of 6 | Run 20 (release 1.1), 28f0add and 0571952 |
+| static IR drop | 3% per rail at every corner, 4 mW per SRAM | sign-off's `ir` at the 36 feed points of each rail, against each corner's supply: VDD 1.89% (11.9 mV of 0.63 V) at SS, 1.54% (10.8 mV) at TT, 1.28% (9.8 mV of 0.77 V) at FF; VSS 1.47%, 1.20% and 1.01%; worst at bank 4's SRAM (VDD) and bank 3's (VSS) at every corner. The top is left 1.11 points of VDD at SS, 1.46 at TT and 1.72 at FF (`doc/integration.rst`); release 1.0: VDD 2.10% at SS. Maps `runs/r20_ir_SS_VDD.png` and `runs/r20_ir_SS_VSS.png` | Run 20 (release 1.1), 28f0add and 0571952 |
+| power at the workload | none; an estimate for integration | 76.4 mW at SS, 80.7 mW at TT, 88.8 mW at FF, of which 54.8 mW the SRAMs' at every corner (their typical-only Liberty plus 4 mW a bank) and 21.6, 26.0 and 34.0 mW the logic's; logic leakage 0.89 mW at SS and 100 C (LVT 0.56, SLVT 0.27, RVT and SRAM Vt 0.06), 0.11 mW at TT. Release 1.0: 86.4 mW at TT, logic leakage 2.20 mW at SS. Every figure rests on the typical-only SRAM Liberty and is an estimate | Run 20 (release 1.1), 28f0add and 0571952 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass in both modes at SS, TT and FF, lock 3 of 3 from the release clone beside the locked files, lvs 7 of 7 and drc 3 of 3 on the final GDS among them. Own checks on the same database all pass: scan shift 16 of 16, the reset check, floorplan targets 43 of 43, placed targets 63 of 63, the clock-tree report at SS, TT and FF in both modes, the views and the proofs (3 of 3). `signoff run --release` on the same database (`make release-check`): SIGNOFF PASS, 29 checks with lock 3 of 3 and record 16 of 16 | Run 20 (release 1.1), 28f0add and 0571952 |
 
 ## Using the repository
 
@@ -143,5 +139,5 @@ level, so sign-off's flat timing across a hierarchy has nothing to judge.
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | placing the block at the top: outline, pins, keep-out, power grid, clocks, port budgets, resets, scan, Vt mix |
-| `doc/release.rst` | what releases 1.0 and 1.0.1 contain, the state of each part and the open items |
+| `doc/release.rst` | what releases 1.0, 1.0.1 and 1.1 contain, the state of each part and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
