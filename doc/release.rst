@@ -113,9 +113,11 @@ Rebuilding
 ~~~~~~~~~~
 
 From a clean clone of ``v1.1`` beside the locked files, with an empty build folder: ``make signoff
-NUM_CORES=14`` (Run 20's stages took about 5 h 50 min with sign-off, corner power and the own
-checks; a flat run needs about 49 GB at its peak), then ``make release-check``. The stages repeat
-exactly at a fixed thread count, so the thread count must be 14 to give Run 20's database.
+NUM_CORES=14`` (Run 20's stages, sign-off, corner power and the own checks took about 6 h 40 min of
+machine time; detailed routing peaked at 48,889,220 kB with a 16 GB swap file on as a guard), then
+``make release-check``. The stages repeat exactly at a fixed thread count, so the thread count must
+be 14 to give Run 20's database. Release 1.1's tag is on the commit that completes these notes; its
+flow files are 0571952's.
 
 Release 1.0.1
 -------------

@@ -248,7 +248,11 @@ proofs              3 of 3
 The checks ran first, between 04:30 and 05:40, beside sign-off and on a copy of the final database
 (``CHECKED_ODB`` outside the results folder, the views into a folder of their own), so that the
 documents could be written while the run went on; the figures above come from those runs.
-``make signoff`` then ran each of them again on the final database itself.
+``make signoff`` then ran each of them again on the final database itself, and each passed with
+the same lines (the clock-tree report, the views' timing summary, clock report, abstract and SS
+Liberty byte-equal to the early runs'). ``make signoff`` ended at 06:27:51 with no check failed,
+7 h 10 min after the start of the counted run, of which 17 min lay between the two working
+sessions and 15 min went to the ECO's first attempt.
 
 Release check
 -------------

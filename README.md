@@ -62,10 +62,10 @@ times the plan's 50,000 cells, is what the block costs in routing time: detailed
 | global routing | no overflow | 0 overflow, 21.58% of tracks, 0 antenna violations; setup and hold repaired to 10 ps margins. The final database holds 2,065 hold buffers, counted by name (release 1.0: 12,436) | Run 20 (release 1.1), 28f0add and 0571952 |
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
-| slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends) | bench, c012b4d and 28f0add |
-| function | bit-exact to the reference model | 12 of 12 bench runs pass on the mended RTL (16 of 16 items) in sign-off's bench, gatesim 24 of 24 on the final netlist, and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | Run 20 (release 1.1), 28f0add and 0571952; 28f0add (CI rehearsal) |
+| slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends; sign-off's goals check) | Run 20 (release 1.1), 28f0add; bench, c012b4d |
+| function | bit-exact to the reference model | 12 of 12 bench runs pass on the mended RTL (16 of 16 items) in sign-off's bench, gatesim 24 of 24 on the final netlist, and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | Run 20 (release 1.1), 28f0add and 0571952; CI rehearsal, 84eefa0 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20 | Run 20 (release 1.1), 28f0add and 0571952; Run 12, 0c52426 |
-| coverage | 90% of lines and branches | 100% and 100% | Run 02, 9918150 |
+| coverage | 90% of lines and branches | 100% and 100% on the mended RTL | Run 20 (release 1.1), 28f0add; Run 02, 9918150 |
 | size | about 50,000 placed cells | 138,997 logic cells in the final database with `LANES` = 3 (130,532 synthesized); release 1.0: 147,107 | Run 20 (release 1.1), 28f0add and 0571952 |
 | outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.38% at the floorplan (frozen since Run 06, given as die and core areas since 12d7bb6) | Run 20 (release 1.1), 28f0add and 0571952 |
 | keep-out | 25 x 25 um at the northeast corner, no cells, no M1 to M4 | no cells or rows inside, a hard placement blockage and obstructions on M1 to M4 | Run 20 (release 1.1), 28f0add and 0571952 |
@@ -99,8 +99,8 @@ times the plan's 50,000 cells, is what the block costs in routing time: detailed
 | `make offset-loop` | the bench's `offset_loop` run, built with Verilator at each accepted lane count (3 to 6); the angle unit's assertion fails a lone transmitter's offset loop over 20 cycles. `make ci` runs it |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
-`.ci/run` on a clean clone of 28f0add with an empty `HOME` took 15 minutes 43 seconds and passed,
-beside Run 20's placement. Synthesis runs beside the bench, coverage, mutants, proofs
+`.ci/run` on a clean clone of 84eefa0 with an empty `HOME` took 14 minutes 42 seconds and passed,
+beside Run 20's own checks. Synthesis runs beside the bench, coverage, mutants, proofs
 and `make offset-loop`; global placement runs without its timing-driven rounds, and the constraint,
 early and floorplan checks run side by side after it. CI removes its build folder when it passes.
 
