@@ -267,6 +267,9 @@ Its lock check passed 3 of 3, and ``record`` found every figure equal to the ``r
 that the sign-off run had written. ``make release-compare`` was not run: it needs release 1.0's
 build folder, which was lost with a replaced machine.
 
+Placement picture
+-----------------
+
 The global-routed database's placement by unit (``scripts/layout_image.tcl`` and
 ``scripts/layout_image.py``, run by hand on a copy of ``5_1_grt.odb``) is ``r20_layout_units.png``.
 ``make image`` on a copy of the final database drew a PNG byte-equal to it: the ECO only swapped
