@@ -49,6 +49,8 @@ class Transmitter:
     seed: int
     timing: int
     frequency: int
+    pscch_skew: tuple = (0, 0, 0, 0)
+    exposes: tuple = ()
 
 
 @dataclass
@@ -183,11 +185,26 @@ def pscch_not_first():
              make_transmitter(randomizer, 2, 0, 2, symbols_mask(4, 7, 10)),
              make_transmitter(randomizer, 3, 5, 3, symbols_mask(4, 10), 12000)]
     second = [make_transmitter(randomizer, 4, 6, 2, symbols_mask(7, 10))]
-    slots = [SlotPlan(5, first, full_scale=3), SlotPlan(6, second)]
+
+    # Store symbols 1, 6 and 11 for slot 7, a spacing of 5
+    pool_spacing_five = symbols_mask(1, 6, 11) | 3 << 16
+
+    # Transmitter 5 turns 88 degrees a symbol, so its fine angle wraps once to a positive angle and a
+    # wrong R(5) moves omega. Transmitter 6's PSCCH pilots turn 75 degrees more a symbol in places 0
+    # and 2 of a word and 75 degrees less in places 1 and 3, so that a place left out changes the
+    # turn count.
+    skew = round(65536 * 75 / 360)
+    third = [replace(make_transmitter(randomizer, 5, 0, 2, symbols_mask(1, 6, 11)), frequency=16000,
+                     exposes=("spacing reciprocal",)),
+             replace(make_transmitter(randomizer, 6, 3, 2, symbols_mask(6, 11)), pscch_skew=(skew, -skew, skew, -skew),
+                     exposes=("PSCCH places",))]
+    slots = [SlotPlan(5, first, full_scale=3), SlotPlan(6, second), SlotPlan(7, third, idle_before=12000)]
     offers = []
     offer_all(offers, 0, slots[0], symbol_beats(5))
     offer_all(offers, 1, slots[1], symbol_beats(5))
-    return Scenario("pscch_not_first", 104, slots, offers)
+    offer_all(offers, 2, slots[2], symbol_beats(5))
+    steps = [ApbStep(1, symbol_beats(7), OP_WRITE, model.REGISTER_POOL, pool_spacing_five)]
+    return Scenario("pscch_not_first", 104, slots, offers, steps)
 
 
 def empty_and_late():
@@ -458,7 +475,10 @@ def add_transmitter(randomizer, grid, transmitter, config):
                 phases = model.pilot_phases(transmitter.seed, False, subchannel, symbol, model.PILOTS)
             for local in range(model.SUBCARRIERS):
                 if control and local % 4 == 1:
-                    value = pilot_values[phases[local // 4]]
+                    pilot = local // 4
+                    value = pilot_values[phases[pilot]]
+                    if transmitter.pscch_skew[pilot % 4]:
+                        value *= cmath.exp(2j * math.pi * transmitter.pscch_skew[pilot % 4] * symbol / 65536)
                 elif not control and symbol in pattern and local % 2 == 0:
                     value = pilot_values[phases[local // 2]]
                 else:
@@ -750,6 +770,34 @@ def scripted_apb(scenario, lanes, events, step_counts, first_beats, cycles_at):
     return expected_apb(scenario, lanes, events, step_counts, first_beats, cycles_at)
 
 
+# Faults that a directed transmitter must show at the ports
+
+def faulty_estimates(fault, half, config, descriptor):
+    estimates = []
+    if fault == "spacing reciprocal":
+        spacing = descriptor.spacing()
+        correct = model.RECIPROCALS
+        model.RECIPROCALS = correct[:spacing] + (correct[spacing] + 1,) + correct[spacing + 1:]
+        try:
+            estimates.append((f"R({spacing}) one too large", model.estimate_transmitter(half, config, descriptor)))
+        finally:
+            model.RECIPROCALS = correct
+    elif fault == "PSCCH places":
+        control_words = range(model.PSCCH_BASE, model.PSCCH_BASE + model.PSCCH_WORDS * config.pscch_length)
+        for places in ((0,), (1,), (2,), (3,), (0, 1, 2)):
+            changed = [list(words) for words in half]
+            for address in control_words:
+                word = list(changed[descriptor.first_subchannel][address])
+                for place in places:
+                    word[2 * place:2 * place + 2] = [(0, 0), (0, 0)]
+                changed[descriptor.first_subchannel][address] = tuple(word)
+            label = f"PSCCH place{'s' if len(places) > 1 else ''} {', '.join(map(str, places))} zero"
+            estimates.append((label, model.estimate_transmitter(changed, config, descriptor)))
+    else:
+        raise ValueError(f"unknown fault '{fault}'")
+    return estimates
+
+
 # Case generation
 
 def generate(scenario, lanes, output, command):
@@ -803,8 +851,9 @@ def generate(scenario, lanes, output, command):
               f"{outcome.kind} {outcome.reason}".rstrip())
 
     # Estimate every accepted transmitter
-    drawn_offsets = {(index, transmitter.seed): (transmitter.timing, transmitter.frequency)
-                     for index, plan in enumerate(scenario.slots) for transmitter in plan.transmitters}
+    planned = {(index, transmitter.seed): transmitter
+               for index, plan in enumerate(scenario.slots) for transmitter in plan.transmitters}
+    drawn_offsets = {key: (transmitter.timing, transmitter.frequency) for key, transmitter in planned.items()}
     expected = [[] for _ in windows]
     increments = {}
     cache = {}
@@ -818,6 +867,18 @@ def generate(scenario, lanes, output, command):
             cache[key] = model.output_beats(stored.number, outcome.descriptor, estimate)
             increments[key] = (estimate.timing_increment, estimate.frequency_increment,
                                estimate.timing_angle, estimate.fine_angle, estimate.coarse_angle)
+
+            # Check that each fault the transmitter is there for changes its beats
+            transmitter = planned.get((outcome.window, outcome.descriptor.seed))
+            for fault in transmitter.exposes if transmitter else ():
+                for label, faulty in faulty_estimates(fault, stored.half, stored.config, outcome.descriptor):
+                    if model.output_beats(stored.number, outcome.descriptor, faulty) == cache[key]:
+                        raise ValueError(f"{scenario.name}: slot {stored.number} tid "
+                                         f"{outcome.descriptor.transmitter} gives the same beats with {label}")
+                    print(f"{scenario.name}:   slot {stored.number:2d} tid {outcome.descriptor.transmitter:2d} "
+                          f"with {label}: omega {model.signed16(faulty.frequency_increment)} against "
+                          f"{model.signed16(estimate.frequency_increment)}, coarse angle {faulty.coarse_angle} "
+                          f"against {estimate.coarse_angle}")
         expected[outcome.window].extend(cache[key])
         tau, omega, timing, fine, coarse = increments[key]
         drawn = drawn_offsets.get((outcome.window, outcome.descriptor.seed), ("-", "-"))

@@ -292,9 +292,17 @@ def test_written_vectors_match_the_model():
                                                                       "apb.mem", "slots.mem")}
         assert counts == [len(lines[name]) for name in ("fft.mem", "desc.mem", "expect.mem", "apb.mem", "slots.mem")]
 
-        # Rebuild storage and estimates from the files alone
+        # Rebuild storage and estimates from the files alone, with each POOL write taken at its beat
+        pool_writes = {}
+        for line in lines["apb.mem"]:
+            value = int(line, 16)
+            count, op, address, data = value >> 64, value >> 60 & 0xF, value >> 48 & 0xFFF, value >> 16 & 0xFFFFFFFF
+            if op == gen_cases.OP_WRITE and address == model.REGISTER_POOL and model.pool_value_valid(data):
+                pool_writes[count] = model.PoolConfig.from_register(data)
+        assert pool_writes, "the run writes POOL once"
         extractor = model.Extractor(POOL)
-        for line in lines["fft.mem"]:
+        for position, line in enumerate(lines["fft.mem"]):
+            extractor.config = pool_writes.get(position, extractor.config)
             value = int(line, 16)
             extractor.beat(value >> 257 & 0x1FF, bool(value >> 256 & 1),
                            model.unpack_elements(value & (1 << 256) - 1, 8))
