@@ -107,6 +107,10 @@ comparison with release 1.0  ``make release-compare`` needs release 1.0's build 
                              hand from the records
 whole rebuild at ``v1.1``    not run in one stretch: Run 20 is the only run of this database
 estimates                    every power and drop figure rests on the typical-only SRAM Liberty
+bench after the release      the ``pscch_not_first`` run gained a third slot after Run 20, which catches a
+                             lost PSCCH place and a wrong R(5) (``runs/r21_pscch_places_spacing_five.rst``).
+                             The RTL is release 1.1's, and all 12 runs pass with it on the RTL and on the
+                             synthesized netlist; gate-level runs with it on the final netlist have not run
 ============================ ==============================================================================
 
 Rebuilding

@@ -30,8 +30,8 @@ run   commit    stage reached           WNS (ps)  TNS (ns)   hold   overflow  DR
 20    0571952   release 1.1: whole run  +5.4      0          +9.5   0         0     19,580, 48.2%     r20_mended_rtl.rst
 ===== ========= ======================= ========= ========== ====== ========= ===== ================= ==============================
 
-Run 02 (r02_mutants_coverage.rst) and Run 12 (r12_mutants.rst) are sign-off runs of the function
-checks and have no layout. Run 11's row is its whole sign-off run, SIGNOFF PASS, on the flow of
+Run 02 (r02_mutants_coverage.rst), Run 12 (r12_mutants.rst) and Run 21
+(r21_pscch_places_spacing_five.rst) are sign-off runs of the function checks and have no layout. Run 11's row is its whole sign-off run, SIGNOFF PASS, on the flow of
 3945c6f; its overflow is global route's. Run 13 resumed from Run 11's saved databases at the ECO
 stage, with a register-skew step added (b8809fb): SIGNOFF PASS again, and every own check passes on
 its database, the clock-tree report's register skew at SS among them (88.2 ps against 100 ps); its

@@ -63,8 +63,8 @@ times the plan's 50,000 cells, is what the block costs in routing time: detailed
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends; sign-off's goals check) | Run 20 (release 1.1), 28f0add; bench, c012b4d |
-| function | bit-exact to the reference model | 12 of 12 bench runs pass on the mended RTL (16 of 16 items) in sign-off's bench, gatesim 24 of 24 on the final netlist, and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs | Run 20 (release 1.1), 28f0add and 0571952; CI rehearsal, 84eefa0 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20 | Run 20 (release 1.1), 28f0add and 0571952; Run 12, 0c52426 |
+| function | bit-exact to the reference model | 12 of 12 bench runs pass on the mended RTL (16 of 16 items) in sign-off's bench, gatesim 24 of 24 on the final netlist, and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs. Since Run 21 the `pscch_not_first` run has a third slot, with a pattern spacing of 5 and PSCCH pilots that differ by place, which catches a lost PSCCH place and a wrong R(5). All 12 runs pass with it on the same RTL and on the synthesized netlist; the final netlist's gate-level run with it has not run | Run 20 (release 1.1), 28f0add and 0571952; CI rehearsal, 84eefa0; Run 21, 9b0fc07 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20. With Run 21's bench: 29 of 30 and 19 of 20, and in the second draw 29 of 30 and 17 of 20 | Run 20 (release 1.1), 28f0add and 0571952; Run 12, 0c52426; Run 21, 9b0fc07 |
 | coverage | 90% of lines and branches | 100% and 100% on the mended RTL | Run 20 (release 1.1), 28f0add; Run 02, 9918150 |
 | size | about 50,000 placed cells | 138,997 logic cells in the final database with `LANES` = 3 (130,532 synthesized); release 1.0: 147,107 | Run 20 (release 1.1), 28f0add and 0571952 |
 | outline | aspect 0.9 to 1.1 at 46% | die 300.2 x 300.2 um, core 295.9 x 295.7 um, 46.38% at the floorplan (frozen since Run 06, given as die and core areas since 12d7bb6) | Run 20 (release 1.1), 28f0add and 0571952 |
