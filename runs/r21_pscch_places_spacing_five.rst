@@ -95,6 +95,10 @@ and 105; Run 12 gave 16 of 20 in that draw on release 1.0's RTL, and whether the
 mends since then caught the difference was not looked into. The synthesized netlist has 130,540
 cells, the 8 SRAMs with 130,532 others, Run 20's count.
 
+``.ci/run`` on a clean clone of 0a6640f, this record's commit before this paragraph, with an empty
+``HOME`` passed in 19 min 5 s: bench 16 of 16, coverage, mutants, proofs 3 of 3, ``make offset-loop``
+at ``LANES`` 3 to 6, and the constraint, early and floorplan checks.
+
 What was not run
 ----------------
 
@@ -103,5 +107,3 @@ What was not run
   The gatesim check therefore ended in ERROR on the missing ``6_final.odb`` and is not a pass. The RTL
   is unchanged since Run 20, whose sign-off passed gatesim 24 of 24 and equiv 6 of 6 with the earlier
   vectors.
-* The full ``make ci``; its function part is the first command above, and the flow part does not
-  read the bench.

@@ -63,7 +63,7 @@ times the plan's 50,000 cells, is what the block costs in routing time: detailed
 | `apb_clk` | 10 ns, asynchronous | met at placement | Run 06, 8f19afb |
 | port budgets | FFT in 450 ps, descriptors 400 ps, estimates 500 ps, APB 4 ns | `signoff --early` passes sdc, constrained and exceptions in both modes at three corners | Run 04, 9918150 |
 | slot timeline, full pool | `bench_estimate_cycles` at most 14,000 | 11,411 with three lanes (the same before and after the mends; sign-off's goals check) | Run 20 (release 1.1), 28f0add; bench, c012b4d |
-| function | bit-exact to the reference model | 12 of 12 bench runs pass on the mended RTL (16 of 16 items) in sign-off's bench, gatesim 24 of 24 on the final netlist, and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs. Since Run 21 the `pscch_not_first` run has a third slot, with a pattern spacing of 5 and PSCCH pilots that differ by place, which catches a lost PSCCH place and a wrong R(5). All 12 runs pass with it on the same RTL and on the synthesized netlist; the final netlist's gate-level run with it has not run | Run 20 (release 1.1), 28f0add and 0571952; CI rehearsal, 84eefa0; Run 21, 9b0fc07 |
+| function | bit-exact to the reference model | 12 of 12 bench runs pass on the mended RTL (16 of 16 items) in sign-off's bench, gatesim 24 of 24 on the final netlist, and `make offset-loop` passes at `LANES` 3 to 6; release 1.0's RTL passed its 11 runs. Since Run 21 the `pscch_not_first` run has a third slot, with a pattern spacing of 5 and PSCCH pilots that differ by place, which catches a lost PSCCH place and a wrong R(5). All 12 runs pass with it on the same RTL and on the synthesized netlist; the final netlist's gate-level run with it has not run | Run 20 (release 1.1), 28f0add and 0571952; CI rehearsal, 84eefa0; Run 21, 9b0fc07 and its CI rehearsal, 0a6640f |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the mended RTL, the same two survivors (3 and 93), which `make proofs` proves equivalent; on release 1.0's RTL the same, and the second draw (`--seed 2`) 29 of 30 and 16 of 20. With Run 21's bench: 29 of 30 and 19 of 20, and in the second draw 29 of 30 and 17 of 20 | Run 20 (release 1.1), 28f0add and 0571952; Run 12, 0c52426; Run 21, 9b0fc07 |
 | coverage | 90% of lines and branches | 100% and 100% on the mended RTL | Run 20 (release 1.1), 28f0add; Run 02, 9918150 |
 | size | about 50,000 placed cells | 138,997 logic cells in the final database with `LANES` = 3 (130,532 synthesized); release 1.0: 147,107 | Run 20 (release 1.1), 28f0add and 0571952 |
@@ -99,8 +99,9 @@ times the plan's 50,000 cells, is what the block costs in routing time: detailed
 | `make offset-loop` | the bench's `offset_loop` run, built with Verilator at each accepted lane count (3 to 6); the angle unit's assertion fails a lone transmitter's offset loop over 20 cycles. `make ci` runs it |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content of its inputs changes.
-`.ci/run` on a clean clone of 84eefa0 with an empty `HOME` took 14 minutes 42 seconds and passed,
-beside Run 20's own checks. Synthesis runs beside the bench, coverage, mutants, proofs
+`.ci/run` on a clean clone of 0a6640f with an empty `HOME` took 19 minutes 5 seconds and passed,
+with nothing else running on a machine that had replaced Run 20's (84eefa0 took 14 minutes 42
+seconds there, beside Run 20's own checks). Synthesis runs beside the bench, coverage, mutants, proofs
 and `make offset-loop`; global placement runs without its timing-driven rounds, and the constraint,
 early and floorplan checks run side by side after it. CI removes its build folder when it passes.
 
